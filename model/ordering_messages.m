@@ -8,8 +8,11 @@
 -- ----------------------------------------------------------------------------
 const
   SOURCES              : 2;
-  LINES                : 2;
   ORDER_DEPTH          : 2;
+
+  -- One line more than entries, so that a full table holds a request
+  -- whose own line is free.
+  LINES                : ORDER_DEPTH + 1;
   SLOTS                : SOURCES * ORDER_DEPTH;
 
   -- The source sends without comparing against its own table.
@@ -31,7 +34,7 @@ type
     line  : Line;
   end;
 
-  -- A completion carries only the tag; line is kept as a check value.
+  -- A completion carries only the tag, and line rides along as a check value.
   Message : record
     kind   : Kind;
     source : Source;

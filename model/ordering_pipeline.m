@@ -7,8 +7,11 @@
 -- Sizes and fault switches
 -- ----------------------------------------------------------------------------
 const
-  LINES           : 2;
   ORDER_DEPTH     : 2;
+
+  -- One line more than entries, so that a full table holds a flit whose
+  -- own line is free.
+  LINES           : ORDER_DEPTH + 1;
   I3_DEPTH        : 2;
 
   -- The buffer head is compared with the table only, not with the flit in I2.
