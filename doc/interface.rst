@@ -84,7 +84,8 @@ Condition                       Output
 
 A flit never turns back. A flit that arrives on a tile's west input and routes west, or on its
 east input and routes east, is dropped, its credit is returned and the tile's ``BEHIND`` error bit
-is set.
+is set. For a flit valid at the tile input in cycle ``c``, the credit and the tile's ``err_route``
+pulse come in cycle ``c + 2``.
 
 A link end receives flits from the neighbouring quadrant. The west link end sends a flit with
 ``dq = q`` into tile 0, a flit with ``dq > q`` onto the express channel to the east link end,
@@ -99,7 +100,9 @@ express flits from the east link end, round robin, and the east link's does the 
 Every flit link has a valid bit, a 128-bit flit and a credit that runs the other way. The sender
 drives ``valid`` high for one cycle with a flit, and may do so only while its credit count is
 above zero. The receiver drives its credit high for one cycle for each entry that frees, in the
-cycle after the entry frees. A sender resets its count to zero and adds one for each cycle that
+cycle after the entry frees. Two credits are never merged into one pulse. Where two fall due in
+one cycle, for instance during the initial credits, one of them is driven a cycle later, so a
+credit can come late but the count is always exact. A sender resets its count to zero and adds one for each cycle that
 its credit input is high. The counts that the block's receivers give are these.
 
 ============================================ ======= ============================
@@ -120,9 +123,10 @@ filter bank or the neighbouring quadrant.
 -------------------
 
 A receiver returns its initial credits one per cycle, starting ``CREDIT_START_DELAY`` = 16 cycles
-after its own reset ends. For the block's own receivers the first initial credit is high in the
-cycle after edge 19 of ``rst_n`` (three reset registers and 16 cycles), and the remaining ones
-follow in consecutive cycles. Every partner (core, slice, filter bank, neighbouring quadrant)
+after its own reset ends. For a receiver whose logic takes its reset through ``r`` registers, the
+first initial credit is high in the cycle after edge ``r + 16`` of its reset port. The block's own
+receivers have ``r`` = 3, so their first initial credit is high in the cycle after edge 19 of
+``rst_n``, and the remaining ones follow in consecutive cycles. Every partner (core, slice, filter bank, neighbouring quadrant)
 must follow the same rule, counted from the end of its own reset, and every partner's reset must
 end within 8 cycles of the block's. A credit that arrives while the sender is still in reset is
 lost, and the delay of 16 cycles is chosen so that no credit arrives that early for any release
@@ -171,8 +175,10 @@ the output and is not granted. It saturates at 15 and clears when the input is g
 whose counter has reached the age limit is old. If any requesting input is old, only old inputs
 compete. Among those that compete, the first at or after the round-robin pointer, in input order
 and wrapping, is granted, and the pointer then moves to the input after the granted one. Counters
-and pointers reset to zero. The age limit is the ``AGE_LIMIT`` register, 8 after reset, and takes
-effect in each tile at the end of the next mask load.
+and pointers reset to zero. A counter also runs while its output has no credit, because the head
+flit is still waiting. The age limit is the ``AGE_LIMIT`` register, 8 after reset. A tile takes
+the new value at the edge that ends the cycle in which the end of a load passes it (its hold flag
+is set and the incoming hold flag is clear), and arbitrates with it from the next cycle.
 
 8 Latency and throughput
 ========================
@@ -382,7 +388,9 @@ Port                  Dir    Width  Function
 The mask set is sent as eight 53-bit words, word ``w`` holding bits ``53w+52:53w`` of the set,
 word 0 first. Bits 41:0 of the set are slice mask 0, each further 42 bits the next slice mask
 and then filter masks 0 to 4, and bits 423:420 the age limit. The tile shifts each valid word into
-its copy and keeps its hold flag set from reset until the end of a load has passed it.
+its copy and keeps its hold flag set from reset until the end of a load has passed it. The load
+engine's hold flag resets to set, rises at least one cycle ahead of word 0, stays set with every
+word and falls in the cycle after word 7.
 
 14 Scan
 =======
