@@ -26,9 +26,9 @@ these.
        entries runs below one request per cycle, and full tables with one completion per cycle
        cannot hold.
      - serious
-     - ``ORDER_DEPTH`` = 8. The loop ``4 + 2d + L`` and the rate ``ORDER_DEPTH`` over the loop
-       beyond it are stated in section 7.
-     - ``+test=workload`` with full tables and one completion per cycle at depth 8, and
+     - ``ORDER_DEPTH`` = 16, set from the first synthesis. The loop ``4 + 2d + L`` and the rate
+       ``ORDER_DEPTH`` over the loop beyond it are stated in the specification's section 7.
+     - ``+test=workload`` with full tables and one completion per cycle at depth 16, and
        ``+test=slow_completion``
    * - R2
      - With one register of receive storage at the far link end, an express credit returns 4

@@ -139,7 +139,7 @@ behind that port is in reset is ignored.
 6.1 Ordering table
 ------------------
 
-Each core port (source) has an ordering table of ``ORDER_DEPTH`` = 8 entries, each a valid bit
+Each core port (source) has an ordering table of ``ORDER_DEPTH`` = 16 entries, each a valid bit
 and a line address. A request is given the lowest-numbered free entry, and its tag field carries
 the entry index. The entry is busy until the cycle after its completion. A new request from a
 source to a line that has a busy entry in the same source's table waits at the second stage of
@@ -204,13 +204,16 @@ and each express path moves one flit per cycle.
 ----------
 
 The register block is an AXI4-Lite slave on ``aclk`` with 12-bit byte addresses and 32-bit data.
-It accepts a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write
-response is waiting, raising ``s_axi_awready`` and ``s_axi_wready`` together in that cycle, and
-gives the response in the next cycle. It accepts a read when ``s_axi_arvalid`` is high and no read
-response is waiting, and gives the data in the next cycle. Responses are held until taken. Write
-strobes select the bytes written. A read accepted in the same cycle as a write to the same
-register returns the value from before the write. An access to an address that is not listed
-gets SLVERR, writes nothing and reads zero. ``s_axi_awprot`` and ``s_axi_arprot`` are not used.
+Its ready outputs are registers. ``s_axi_awready`` and ``s_axi_wready`` are high while no write is
+held and no write response is waiting. An address and data that arrive together are taken in the
+same cycle, and one that arrives first is held, with its ready low, until the other comes. The
+write takes effect at the edge that takes the second of the two, and the response follows in the
+next cycle. ``s_axi_arready`` is high while no read response is waiting, and the read data
+follows in the cycle after the address is taken. Responses are held until taken. Write strobes
+select the bytes written. A read taken in the same cycle as a write to the same register takes
+effect returns the value from before the write. An access to an address that is not listed, or
+that is not a multiple of four, gets SLVERR, writes nothing and reads zero. A write to
+``STATUS`` gets OKAY and changes nothing. ``s_axi_awprot`` and ``s_axi_arprot`` are not used.
 
 9.2 Register map
 ----------------
@@ -237,7 +240,8 @@ Address    Name                 Access Reset Content
 
 A write to a mask, to ``AGE_LIMIT`` or to ``CONTROL`` with ``LOAD`` set while ``BUSY`` is 1 gets
 SLVERR and changes nothing. An error bit is set within 24 ``clk`` cycles of its event and stays
-set until software writes 1 to it.
+set until software writes 1 to it. Where an event and a write of 1 meet in one cycle, the bit
+stays set.
 
 9.3 Mask load
 -------------
@@ -302,6 +306,8 @@ completion in the cycle of an allocation    the completing entry is still valid 
                                             not given out; it is free from the next cycle
 completion in the cycle of a hold decision  the flit waits that cycle and may leave in the next
 completion for an entry that is not valid   ignored, ``STRAY_CPL`` set
+stray completion for the entry allocated    the allocation stands, ``STRAY_CPL`` set
+in the same cycle
 full table                                  the next request waits in the second stage
 mask load under traffic                     each flit is hashed with the whole old or the whole new set
 write to a mask during a load               SLVERR, no change

@@ -100,7 +100,7 @@ the logic budget of section 9.1.
 2.3 Ordering table
 ------------------
 
-Each core port has an ordering table of ``ORDER_DEPTH`` = 8 entries, each a valid bit and a
+Each core port has an ordering table of ``ORDER_DEPTH`` = 16 entries, each a valid bit and a
 42-bit line address. An entry is set when its flit enters I3 and is cleared at the end of the
 cycle in which its completion is valid on the port's ``cpl_`` channel. A completion for an entry
 that is not valid is ignored and pulses ``err_cpl``. The depth is derived in section 7.
@@ -401,19 +401,25 @@ entry allocated again                                     4 + 2d + L
 
 A source keeps one request per cycle while ``4 + 2d + L`` is no longer than ``ORDER_DEPTH``.
 Beyond that it runs at ``ORDER_DEPTH / (4 + 2d + L)`` requests per cycle and loses nothing. With
-``ORDER_DEPTH`` = 8 the table sustains the loops below.
+``ORDER_DEPTH`` = 16 the table sustains the loops below.
 
 =========== ===================================== ======================================
 ``d``       Largest ``L`` at one request a cycle  Rate beyond
 =========== ===================================== ======================================
-0           4                                     8 / (4 + L)
-1           2                                     8 / (6 + L)
-2           0                                     8 / (8 + L)
-3 or more   none                                  8 / (4 + 2d + L), at most 0.8
+0           12                                    16 / (4 + L)
+1           10                                    16 / (6 + L)
+2           8                                     16 / (8 + L)
+3           6                                     16 / (10 + L)
+4 or more   ``12 - 2d``, none from ``d`` = 7      16 / (4 + 2d + L)
 =========== ===================================== ======================================
 
-A request that leaves the row through a link end counts the link end as one tile. The depth may
-be set from 4 to 16 after the first synthesis, and this table is then recomputed.
+A request that leaves the row through a link end counts the link end as one tile.
+
+The plan set 8 entries and allowed 4 to 16 after the first synthesis. That synthesis (run
+``tile-synth-1``) gave 15,218 tile cells at a depth of 8, against the planned 27,000, and each
+further entry of the two tables adds about 110 cells. The depth is therefore 16, the nearest to
+the planned size that the tag field allows, and the deeper table also sustains one request per
+cycle for homes up to three tiles away with a latency of 6 cycles.
 
 8 Latency and throughput
 ========================
@@ -471,8 +477,8 @@ throughput           4              4              idle
 transit              4              3              1 each way
 ==================== ============== ============== ================
 
-Homes in the testbench return each completion ``L = 4 - 2d`` cycles after they sample the flit,
-so each ordering loop is 8 cycles long and the tables stay full while one completion returns
+Homes in the testbench return each completion ``L = ORDER_DEPTH - 4 - 2d`` cycles after they
+sample the flit (10 cycles for ``d`` = 1), so each ordering loop is ``ORDER_DEPTH`` cycles long and the tables stay full while one completion returns
 per cycle to each source. The workload prints ``FIGURE tile_flits_per_cycle``, the lowest tile's
 flits per cycle over the steady part of the throughput phase, which must be at least 3.99.
 

@@ -12,7 +12,7 @@ package xbar_pkg;
   localparam int LINE_BITS       = 42;
   localparam int NUMBER_BITS     = 5;
   localparam int TAG_BITS        = 4;
-  localparam int ORDER_DEPTH     = 8;
+  localparam int ORDER_DEPTH     = 16;
   localparam int BUFFER_DEPTH    = 5;
   localparam int CREDIT_BITS     = 4;
   localparam int AGE_BITS        = 4;
