@@ -36,7 +36,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/xbar_model.py",
-  "macros": [],
+  "macros": ["xbar_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/top_func.sdc"]},
   "goal": {"figure": null, "claimed": null},

@@ -1,0 +1,134 @@
+# ============================================================================
+# tile.mk
+# Switch tile stages, synthesis to routed views
+# ============================================================================
+
+TILE_BUILD    := build/tile
+TILE_RESULTS  := $(TILE_BUILD)/results/asap7/tile/base
+TILE_REPORTS  := $(TILE_BUILD)/reports/asap7/tile/base
+TILE_VIEWS    := $(TILE_BUILD)/views
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TILE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
+                 WORK_HOME=$(abspath $(TILE_BUILD)) \
+                 NUM_CORES=8 \
+                 DONT_USE_CELLS="$(TILE_DONT_USE)"
+
+TILE_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tile.json'))['files']))")
+
+# ----------------------------------------------------------------------------
+# Inputs by stage
+# ----------------------------------------------------------------------------
+TILE_INPUTS_synth     := $(TILE_RTL) designs/tile.json flow/tile.mk \
+                         flow/tile/config.mk constraints/tile_func.sdc \
+                         constraints/tile_flow.sdc
+TILE_INPUTS_floorplan := flow/tile/pins.tcl flow/tile/pdn.tcl \
+                         flow/tile/express_band.tcl flow/common/scan_swap.tcl
+TILE_INPUTS_place     := flow/common/scan_stitch.tcl \
+                         flow/tile/report_place.tcl
+TILE_INPUTS_cts       := flow/tile/cts.mk flow/tile/pre_cts.tcl \
+                         flow/tile/post_cts.tcl
+TILE_INPUTS_route     := flow/tile/route.mk flow/tile/pre_global_route.tcl
+TILE_INPUTS_final     := flow/tile/report_route.tcl flow/tile/routed_picture.py
+TILE_INPUTS_abstract  := flow/tile/abstract.tcl
+
+# A stage's checksum file is rewritten only when the content of its inputs
+# changes, and its stamp follows the checksum and the previous stage's stamp.
+.PHONY: tile-inputs
+tile-inputs:
+
+$(TILE_BUILD)/%.sum: tile-inputs
+	@mkdir -p $(@D)
+	@sha256sum $(TILE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-abstract \
+        tile-check tile-check-routed tile-early tile-signoff
+
+tile-synth: $(TILE_BUILD)/synth.stamp
+$(TILE_BUILD)/synth.stamp: $(TILE_BUILD)/synth.sum
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+tile-floorplan: $(TILE_BUILD)/floorplan.stamp
+$(TILE_BUILD)/floorplan.stamp: $(TILE_BUILD)/synth.stamp $(TILE_BUILD)/floorplan.sum
+	$(TILE_ORFS) clean_floorplan
+	$(TILE_ORFS) do-floorplan
+	touch $@
+
+tile-place: $(TILE_BUILD)/place.stamp
+$(TILE_BUILD)/place.stamp: $(TILE_BUILD)/floorplan.stamp $(TILE_BUILD)/place.sum
+	$(TILE_ORFS) clean_place
+	$(TILE_ORFS) do-place
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/tile/report_place.tcl) RUN_LOG_NAME_STEM=3_report_place
+	touch $@
+
+tile-cts: $(TILE_BUILD)/cts.stamp
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/place.stamp $(TILE_BUILD)/cts.sum
+	$(TILE_ORFS) clean_cts
+	$(TILE_ORFS) do-cts
+	touch $@
+
+# Global and detailed routing, then fill
+tile-route: $(TILE_BUILD)/route.stamp
+$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/cts.stamp $(TILE_BUILD)/route.sum
+	$(TILE_ORFS) clean_route
+	$(TILE_ORFS) do-route
+	touch $@
+
+# Final database, extraction, GDS, then the tile's own reports and picture
+tile-final: $(TILE_BUILD)/final.stamp
+$(TILE_BUILD)/final.stamp: $(TILE_BUILD)/route.stamp $(TILE_BUILD)/final.sum
+	$(TILE_ORFS) clean_finish
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/tile/report_route.tcl) RUN_LOG_NAME_STEM=6_report_route
+	klayout -zz -r flow/tile/routed_picture.py -rd wires=$(abspath $(TILE_REPORTS))/6_route_wires.txt \
+	  -rd image=$(abspath $(TILE_REPORTS))/routed.png
+	touch $@
+
+# Views from the routed tile. Each timing view comes from a session with one
+# corner loaded.
+tile-abstract: $(TILE_BUILD)/abstract.stamp
+$(TILE_BUILD)/abstract.stamp: $(TILE_BUILD)/final.stamp $(TILE_BUILD)/abstract.sum
+	mkdir -p $(TILE_VIEWS)
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_ss \
+	  CORNERS= CORNER=WC VIEW_NAME=ss VIEW_DIR=$(abspath $(TILE_VIEWS))
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_tt \
+	  CORNERS= CORNER=TC VIEW_NAME=tt VIEW_DIR=$(abspath $(TILE_VIEWS))
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_ff \
+	  CORNERS= CORNER=BC VIEW_NAME=ff VIEW_DIR=$(abspath $(TILE_VIEWS))
+	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/xbar_tile.v
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/xbar_tile.gds
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/xbar_tile.spef
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS)/xbar_tile.sdc
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+tile-check: $(TILE_BUILD)/place.stamp
+	openroad -no_splash -exit -threads 8 scripts/check_floorplan.tcl \
+	  | tee $(TILE_BUILD)/check_floorplan.log
+
+# The same targets on the routed tile, with its wires held out of the band
+tile-check-routed: $(TILE_BUILD)/final.stamp
+	TILE_ODB=$(TILE_RESULTS)/6_final.odb \
+	  openroad -no_splash -exit -threads 8 scripts/check_floorplan.tcl \
+	  | tee $(TILE_BUILD)/check_floorplan_routed.log
+
+tile-early: $(TILE_BUILD)/place.stamp
+	signoff run signoff/tile.toml --early $(TILE_RESULTS)/3_place.odb \
+	  --out build/signoff-early-tile
+
+# The whole sign-off run on the routed tile takes minutes.
+tile-signoff: $(TILE_BUILD)/abstract.stamp
+	signoff run signoff/tile.toml --out build/signoff-tile

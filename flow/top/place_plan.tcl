@@ -1,0 +1,208 @@
+# ============================================================================
+# place_plan.tcl
+# End fences, express stage and its repeaters
+# ============================================================================
+
+source [file join [file dirname [info script]] place_common.tcl]
+
+set block    [ord::get_db_block]
+set core     [$block getCoreArea]
+set tiles    [tile_row]
+set channels [tile_channels]
+set halo     [ord::microns_to_dbu $::env(TOP_TILE_HALO)]
+
+# ----------------------------------------------------------------------------
+# Error chain stages
+# ----------------------------------------------------------------------------
+# Stage t of the error chain takes tile t's flags and stands in the channel
+# west of tile t, stage 0 in the west end. A register's stage is the number
+# of chain registers that follow it on the way west.
+set chain [cells_matching $::env(TOP_ERROR_CHAIN)]
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+
+# the chain register that a register's output reaches through logic
+proc follower {inst chain registers} {
+  set front [list $inst]
+  set seen [list $inst]
+  for {set level 0} {$level < 4 && [llength $front] > 0} {incr level} {
+    set reached {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach sink [[$iterm getNet] getITerms] {
+          set other [$sink getInst]
+          if {$other in $seen} {
+            continue
+          }
+          lappend seen $other
+          if {$other in $chain} {
+            return $other
+          }
+          if {![dict exists $registers [$other getName]]} {
+            lappend reached $other
+          }
+        }
+      }
+    }
+    set front $reached
+  }
+  return ""
+}
+
+set next {}
+foreach inst $chain {
+  dict set next $inst [follower $inst $chain $registers]
+}
+set stage_of {}
+foreach inst $chain {
+  set depth 0
+  for {set at [dict get $next $inst]} {$at ne "" && $depth <= [llength $tiles]} {set at [dict get $next $at]} {
+    incr depth
+  }
+  dict lappend stage_of $depth $inst
+}
+
+# ----------------------------------------------------------------------------
+# End units
+# ----------------------------------------------------------------------------
+set first [[lindex $tiles 0 1] getBBox]
+set last  [[lindex $tiles end 1] getBBox]
+set west_units [cells_matching $::env(TOP_WEST_UNITS)]
+if {[dict exists $stage_of 0]} {
+  lappend west_units {*}[dict get $stage_of 0]
+}
+set east_units [cells_matching $::env(TOP_EAST_UNITS)]
+# The strip along the die edge stays outside the fences for the port buffers.
+fence west_end INCLUSIVE [list [expr {[$core xMin] + $halo}] [$core yMin] \
+  [expr {[$first xMin] - $halo}] [$core yMax]] $west_units
+fence east_end INCLUSIVE [list [expr {[$last xMax] + $halo}] [$core yMin] \
+  [expr {[$core xMax] - $halo}] [$core yMax]] $east_units
+
+# ----------------------------------------------------------------------------
+# Express stage
+# ----------------------------------------------------------------------------
+# The stage fills the channel between the two middle tiles at the height of
+# the tiles' M6 band, so that its wires run straight into the band.
+set middle [expr {[llength $tiles] / 2 - 1}]
+lassign [lindex $channels $middle] channel_low channel_high
+set tile [lindex $tiles $middle 1]
+lassign [tile_band [$tile getMaster]] band_low band_high
+set tile_y [lindex [$tile getLocation] 1]
+set band_low  [expr {$tile_y + $band_low}]
+set band_high [expr {$tile_y + $band_high}]
+
+set stage [cells_matching $::env(TOP_EXPRESS_STAGE)]
+fence express_stage INCLUSIVE [list [expr {$channel_low + $halo}] $band_low \
+  [expr {$channel_high - $halo}] $band_high] $stage
+
+# The core reset registers stand under the stage, beside the clk and rst_n
+# pins, so that the reset reaches both ends of the row in one cycle.
+fence middle INCLUSIVE [list [expr {$channel_low + $halo}] [$core yMin] \
+  [expr {$channel_high - $halo}] [expr {$band_low - $halo}]] [cells_matching $::env(TOP_MIDDLE_UNITS)]
+
+set top_of_core [$core yMax]
+dict for {depth members} $stage_of {
+  if {$depth == 0 || $depth >= [llength $tiles]} {
+    continue
+  }
+  lassign [lindex $channels [expr {$depth - 1}]] low high
+  fence error_stage_$depth INCLUSIVE [list [expr {$low + $halo}] [expr {$band_high + $halo}] \
+    [expr {$high - $halo}] $top_of_core] $members
+}
+
+# ----------------------------------------------------------------------------
+# Express repeaters
+# ----------------------------------------------------------------------------
+# Every net between the stage and an end unit is cut once in each channel
+# that it crosses, so that each span is one tile long. The repeaters stand in
+# columns at the band's height and stay fixed through global placement,
+# which would otherwise buffer the nets over the tiles.
+set unit_of {}
+foreach inst $west_units { dict set unit_of $inst west }
+foreach inst $east_units { dict set unit_of $inst east }
+foreach inst $stage      { dict set unit_of $inst stage }
+
+set express {west {} east {}}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set sides {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $unit_of [$iterm getInst]]} {
+      dict set sides [dict get $unit_of [$iterm getInst]] 1
+    }
+  }
+  foreach side {west east} {
+    if {[dict exists $sides stage] && [dict exists $sides $side] && [dict size $sides] == 2} {
+      dict lappend express $side $net
+    }
+  }
+}
+
+set repeater_cell BUFx4f_ASAP7_75t_L
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set columns 4
+set repeaters {}
+
+foreach side {west east} {
+  set nets [dict get $express $side]
+  set count [llength $nets]
+  if {$side eq "west"} {
+    set crossed [lrange $channels 0 [expr {$middle - 1}]]
+  } else {
+    set crossed [lrange $channels [expr {$middle + 1}] end]
+  }
+  set rows_needed [expr {($count + $columns - 1) / $columns}]
+  set pitch [expr {max($row_height, ($band_high - $band_low) / max(1, $rows_needed))}]
+
+  set index 0
+  foreach net $nets {
+    set driver_unit ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_unit [dict get $unit_of [$iterm getInst]]
+      }
+    }
+
+    # loads on the far side of the net from its driver
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [dict exists $unit_of [$iterm getInst]]
+          && [dict get $unit_of [$iterm getInst]] ne $driver_unit} {
+        lappend loads [get_pins [$iterm getName]]
+      }
+    }
+
+    # channels in order from the driver
+    set order $crossed
+    if {($driver_unit eq "stage") != ($side eq "east")} {
+      set order [lreverse $crossed]
+    }
+    set row [expr {$index / $columns}]
+    set column [expr {$index % $columns}]
+    set y [expr {$band_low + int($row * $pitch / $row_height) * $row_height}]
+    foreach channel $order {
+      set span [expr {[lindex $channel 1] - [lindex $channel 0] - 2 * $halo}]
+      set x [expr {[lindex $channel 0] + $halo + ($column * $span / $columns / $site_width) * $site_width}]
+      set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name express_repeater -net_name express_span]
+      lappend repeaters [get_full_name $buffer]
+    }
+    incr index
+  }
+}
+
+foreach name $repeaters {
+  [$block findInst $name] setPlacementStatus FIRM
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $name]]]
+}
+utl::info FLW 933 "[llength $repeaters] express repeaters placed"

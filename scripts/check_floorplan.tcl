@@ -1,0 +1,494 @@
+# ============================================================================
+# check_floorplan.tcl
+# Placed tile held to its floorplan and scan targets
+# ============================================================================
+
+# Run with openroad from the repository root. TILE_ODB and TILE_CONFIG
+# override the placed database and the flow settings. A routed database is
+# also held to the express band wire by wire. Exits 1 on any miss, and a file
+# that can't be read is a miss.
+
+set odb_file    [expr {[info exists ::env(TILE_ODB)] ? $::env(TILE_ODB) : "build/tile/results/asap7/tile/base/3_place.odb"}]
+set config_file [expr {[info exists ::env(TILE_CONFIG)] ? $::env(TILE_CONFIG) : "flow/tile/config.mk"}]
+set package     "rtl/xbar_pkg.sv"
+
+set failures 0
+proc verdict {ok text} {
+  puts [format "%-6s %s" [expr {$ok ? "pass" : "FAIL"}] $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+foreach file [list $odb_file $config_file $package] {
+  if {![file readable $file]} {
+    verdict 0 "cannot read $file"
+    exit 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Flow settings
+# ----------------------------------------------------------------------------
+set settings {}
+set handle [open $config_file]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $handle
+
+proc setting {name} {
+  return [expr {[dict exists $::settings $name] ? [dict get $::settings $name] : ""}]
+}
+
+verdict [expr {[setting MAX_ROUTING_LAYER] eq "M6"}] "top routing layer M6 ([setting MAX_ROUTING_LAYER])"
+verdict [expr {[setting MIN_ROUTING_LAYER] eq "M2"}] "bottom signal layer M2 ([setting MIN_ROUTING_LAYER])"
+
+set handle [open $package]
+regexp {TILE_CHAINS\s*=\s*(\d+)} [read $handle] -> planned_chains
+close $handle
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+read_db $odb_file
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+set width  [um [$die dx]]
+set height [um [$die dy]]
+set aspect [expr {$width / $height}]
+verdict [expr {$aspect >= 1.9 && $aspect <= 2.1}] [format "aspect %.2f:1 (%.3f x %.3f um), target 2:1" $aspect $width $height]
+
+set cell_area 0.0
+set macros 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    incr macros
+  }
+  if {![$inst isPlaced]} {
+    verdict 0 "[$inst getName] is not placed"
+  }
+  if {[$master isFiller]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+verdict [expr {$macros == 0}] "no macros ($macros)"
+verdict [expr {$utilization >= 47.0 && $utilization <= 60.0}] \
+  [format "utilization %.1f%% without fill, sized at 52%% from synthesis, 47 to 60%% once placed" $utilization]
+
+# ----------------------------------------------------------------------------
+# M6 express band
+# ----------------------------------------------------------------------------
+set m6 [$tech findLayer M6]
+set band_low  [[odb::dbIntProperty_find $block express_band_low] getValue]
+set band_high [[odb::dbIntProperty_find $block express_band_high] getValue]
+
+set tracks {}
+foreach y [[$block findTrackGrid $m6] getGridY] {
+  if {$y > [$die yMin] && $y < [$die yMax]} {
+    lappend tracks $y
+  }
+}
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6} {
+        lappend straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set blockages {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m6} {
+    lappend blockages [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+  }
+}
+
+# A track is usable for a signal unless a strap is within 0.072 um of its
+# 0.032 um wire or a blockage covers it.
+set reach [ord::microns_to_dbu [expr {0.016 + 0.072}]]
+set band_tracks 0
+set free 0
+set open_tracks 0
+foreach y $tracks {
+  if {$y < $band_low || $y > $band_high} {
+    continue
+  }
+  incr band_tracks
+  set near_strap 0
+  foreach strap $straps {
+    if {$y + $reach > [lindex $strap 0] && $y - $reach < [lindex $strap 1]} {
+      set near_strap 1
+    }
+  }
+  if {$near_strap} {
+    continue
+  }
+  incr free
+  set covered 0
+  foreach blockage $blockages {
+    lassign $blockage low high west east
+    if {$y >= $low && $y <= $high && $west <= [$die xMin] && $east >= [$die xMax]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    incr open_tracks
+  }
+}
+set third [expr {int(ceil([llength $tracks] / 3.0))}]
+verdict [expr {$free >= $third && $free >= 260}] \
+  "express band [format %.2f [um $band_low]] to [format %.2f [um $band_high]] um: $free free M6 tracks of [llength $tracks], a third is $third, the channel needs 260"
+verdict [expr {$open_tracks == 0 && $free > 0}] "every free M6 track in the band is blocked for tile signals ($open_tracks open)"
+
+set centre [expr {([$die yMin] + [$die yMax]) / 2.0}]
+verdict [expr {abs(($band_low + $band_high) / 2.0 - $centre) < [ord::microns_to_dbu 1.0]}] "band centred on the tile"
+
+set pitches {}
+set strap_lows [lsort -unique -integer [lmap strap $straps {lindex $strap 0}]]
+set vdd_lows {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "POWER"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6} {
+        lappend vdd_lows [$box yMin]
+      }
+    }
+  }
+}
+set vdd_lows [lsort -unique -integer $vdd_lows]
+for {set index 1} {$index < [llength $vdd_lows]} {incr index} {
+  lappend pitches [expr {[lindex $vdd_lows $index] - [lindex $vdd_lows [expr {$index - 1}]]}]
+}
+verdict [expr {[llength [lsort -unique $pitches]] == 1 && [llength $vdd_lows] > 2}] \
+  "M6 straps keep one pitch across the band ([lsort -unique [lmap pitch $pitches {um $pitch}]] um)"
+
+set crossing 0
+foreach low $vdd_lows {
+  if {$low > $band_low && $low < $band_high} {
+    incr crossing
+  }
+}
+verdict [expr {$crossing > 0}] "$crossing VDD straps cross the band"
+
+# ----------------------------------------------------------------------------
+# Routed wires
+# ----------------------------------------------------------------------------
+# Once routed, no signal or clock wire, and no via landing on M6, may lie in
+# the band, and none may rise above M6. The supply straps are special wires
+# and are not looked at here.
+set routed_nets 0
+set in_band {}
+set above {}
+set top_level [$m6 getRoutingLevel]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend above [$net getName]
+    } elseif {$layer eq $m6 && [$shape yMax] > $band_low && [$shape yMin] < $band_high} {
+      lappend in_band [$net getName]
+    }
+  }
+}
+set in_band [lsort -unique $in_band]
+set above [lsort -unique $above]
+if {$routed_nets || [info exists ::env(TILE_ROUTED)]} {
+  verdict [expr {$routed_nets > 0}] "$routed_nets routed nets"
+  verdict [expr {![llength $in_band]}] \
+    "no tile wire on M6 in the express band ([llength $in_band] nets: [lrange $in_band 0 4])"
+  verdict [expr {![llength $above]}] "no tile wire above M6 ([llength $above] nets: [lrange $above 0 4])"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+    return {}
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+}
+
+proc side_of {name} {
+  set box [pin_box $name]
+  if {![llength $box]} {
+    return none
+  }
+  lassign $box x0 y0 x1 y1
+  set die [[ord::get_db_block] getDieArea]
+  if {$y1 >= [$die yMax]} { return north }
+  if {$y0 <= [$die yMin]} { return south }
+  if {$x0 <= [$die xMin]} { return west }
+  if {$x1 >= [$die xMax]} { return east }
+  return inside
+}
+
+set sides {
+  inj_*      north
+  slc_*      south
+  flt_*      south
+  cpl_*      south
+  clk        south
+  west_*     west
+  cfg_in_*   west
+  east_*     east
+  cfg_out_*  east
+}
+set layers_used {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  set box [pin_box $name]
+  if {![llength $box]} {
+    verdict 0 "$name has no pin"
+    continue
+  }
+  dict incr layers_used [lindex $box 4]
+  foreach {pattern side} $sides {
+    if {[string match $pattern [regsub {\[\d+\]$} $name ""]] && [side_of $name] ne $side} {
+      verdict 0 "$name on the [side_of $name] edge, wanted $side"
+    }
+  }
+}
+set legal_layers [lmap layer {M2 M3 M4 M5 M6} {set layer}]
+set bad_layers [lmap layer [dict keys $layers_used] {expr {$layer in $legal_layers ? [continue] : $layer}}]
+verdict [expr {![llength $bad_layers]}] "$signal_pins signal pins on [dict keys $layers_used]"
+
+foreach {pattern side} $sides {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [regsub {\[\d+\]$} [$bterm getName] ""]] && [side_of [$bterm getName]] eq $side} {
+      incr count
+    }
+  }
+  verdict [expr {$count > 0}] "$pattern on the $side edge ($count pins)"
+}
+
+lassign [pin_box clk] x0 y0 x1 y1
+set clock_offset [um [expr {abs(($x0 + $x1) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
+verdict [expr {$clock_offset < 2.0}] [format "clk %.2f um from the middle of the south edge" $clock_offset]
+
+for {set port 0} {$port < 2} {incr port} {
+  set half [expr {$port == 0 ? "west" : "east"}]
+  set wrong 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^inj_(valid|credit|flit)\[(\d+)\]$} $name -> field index]} {
+      continue
+    }
+    set owner [expr {$field eq "flit" ? $index / 128 : $index}]
+    if {$owner != $port} {
+      continue
+    }
+    lassign [pin_box $name] x0
+    if {($x0 < [$die xMax] / 2) != ($port == 0)} {
+      incr wrong
+    }
+  }
+  verdict [expr {$wrong == 0}] "inject port $port in the $half half of the north edge ($wrong outside)"
+}
+
+# East pins level with their west partners
+set unmatched {}
+set pairs 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(east_|cfg_out_)} $name]} {
+    continue
+  }
+  set partner [string map {east_out_ west_in_ east_in_ west_out_ cfg_out_ cfg_in_} $name]
+  set east [pin_box $name]
+  set west [pin_box $partner]
+  incr pairs
+  if {![llength $west] || [lindex $east 1] != [lindex $west 1] || [lindex $east 3] != [lindex $west 3]} {
+    lappend unmatched $name
+  }
+}
+verdict [expr {![llength $unmatched]}] "$pairs east pins level with their west partners ([llength $unmatched] not: [lrange $unmatched 0 4])"
+
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict incr supply_layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+}
+verdict [expr {[dict keys $supply_layers] eq "M6"}] "supply pins on [dict keys $supply_layers]"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+set chain_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    lappend chain_inputs $index
+  }
+}
+set chains [llength $chain_inputs]
+verdict [expr {$chains == $planned_chains}] "$chains scan chains, TILE_CHAINS is $planned_chains"
+
+set half [expr {$chains / 2}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set side [expr {$chain < $half ? "north" : "south"}]
+  verdict [expr {[side_of "scan_in\[$chain\]"] eq $side && [side_of "scan_out\[$chain\]"] eq $side}] \
+    "scan chain $chain pins on the $side edge"
+}
+
+set plain 0
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match DFF* $name] || [string match DHL* $name] || [string match DLL* $name]} {
+    incr plain
+  }
+  if {[string match SDF* $name]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+verdict [expr {$plain == 0}] "every register is a scan flop ($plain plain, [dict size $scan_flops] scan)"
+
+proc follow {net} {
+  # The load pins of a net, through buffers and inverters, that are scan
+  # inputs or ports, each with the inverters passed on the way
+  set found {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName] $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SI"} {
+        lappend found [list flop $inst $inversions]
+      } elseif {[string match BUF* $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $inversions]
+      } elseif {[string match INV* $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq ""} {
+      return ""
+    }
+    set input [$source findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$source findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set on_chains 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set inverters 0
+  set clocks {}
+  set end ""
+  while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
+    set next [follow $net]
+    set flops [lsearch -all -inline -index 0 $next flop]
+    set ports [lsearch -all -inline -index 0 $next port]
+    if {[llength $flops] == 1} {
+      lassign [lindex $flops 0] kind inst passed
+      dict incr scan_flops [$inst getName]
+      dict incr clocks [clock_root $inst]
+      incr length
+      incr inverters $passed
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      lassign [lindex $ports 0] kind end passed
+      incr inverters [expr {$passed eq "" ? 0 : $passed}]
+      break
+    }
+  }
+  incr on_chains $length
+  set clock_names [dict keys $clocks]
+  set parity [expr {($length + $inverters) % 2 ? "odd" : "even"}]
+  verdict [expr {$end eq "scan_out\[$chain\]" && $length > 0}] \
+    "chain $chain: $length flops and $inverters inverters from scan_in\[$chain\] to [expr {$end eq "" ? "nowhere" : $end}], inversion $parity"
+  verdict [expr {[llength $clock_names] == 1 && [lindex $clock_names 0] ne ""}] "chain $chain on one clock ($clock_names)"
+}
+set twice 0
+dict for {name visits} $scan_flops {
+  if {$visits != 1} {
+    incr twice
+  }
+}
+verdict [expr {$twice == 0 && $on_chains == [dict size $scan_flops]}] \
+  "every scan flop on exactly one chain ($on_chains stitched of [dict size $scan_flops], $twice not once)"
+
+puts ""
+if {$failures} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
+exit 0

@@ -1,0 +1,98 @@
+# ============================================================================
+# tile.toml
+# Switch tile sign-off configuration
+# ============================================================================
+
+include = "signoff/tile.limits.toml"
+design  = "designs/tile.json"
+
+# The routed run of flow/tile.mk
+[files]
+synth = "build/tile/results/asap7/tile/base/1_2_yosys.v"
+odb   = "build/tile/results/asap7/tile/base/6_final.odb"
+gds   = "build/tile/results/asap7/tile/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, from the mean clock arrival
+# ----------------------------------------------------------------------------
+# Every port faces a BUFx2 in the top's channel and a few um of its wire.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# The top's 455 ps and about 100 ps of its wire from the pin leave 280 ps to
+# the input buffer. Credits back to the cores take the same split.
+[[timing.port]]
+name      = ["inj_valid", "inj_flit", "inj_credit"]
+modes     = ["func"]
+input_ns  = [0.0, 0.553]
+output_ns = [0.0, 0.553]
+
+# The top's 375 ps and about 45 ps of its wire to the south pins. Credits
+# and completions from the slice side take the same budget.
+[[timing.port]]
+name      = ["slc_valid", "slc_flit", "flt_valid", "flt_flit", "slc_credit", "flt_credit", "cpl_valid", "cpl_tag"]
+modes     = ["func"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+# Between tiles the sender uses at most 30% of the period and the receiver
+# at most 60%. The mask chain and the error flags cross the same channels.
+[[timing.port]]
+name      = ["west_*", "east_*", "cfg_in_*", "cfg_out_*", "err_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.333]
+output_ns = [0.0, 0.583]
+
+# rst_n is registered on entry. The straps are tied at the top and are timed
+# as a neighbour's input.
+[[timing.port]]
+name      = ["rst_n", "tile_id", "quadrant_id"]
+modes     = ["func"]
+input_ns  = [0.0, 0.333]
+
+# Chain ends at half the period each way.
+[[timing.port]]
+name      = ["scan_in", "scan_out", "scan_en"]
+modes     = ["func"]
+input_ns  = [0.0, 0.416]
+output_ns = [0.0, 0.416]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The top's workload, with tile 3 as the named copy. One window is judged
+# here, the throughput phase, in which every tile moves four flits a cycle.
+# The transit phase still needs its own run.
+[power]
+mode     = "func"
+workload = "+test=workload"
+from_ns  = "throughput_start_ns"
+to_ns    = "throughput_end_ns"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after global placement; scan_out is tied low in the RTL"

@@ -1,0 +1,104 @@
+# ============================================================================
+# top.toml
+# Quadrant top sign-off configuration
+# ============================================================================
+
+include  = "signoff/top.limits.toml"
+design   = "designs/top.json"
+patience = 4
+
+# aclk is clk divided by two outside the block, rising with it
+related_clocks = [["clk", "aclk"]]
+
+# quadrant_id changes only while rst_n is low and settles within two clk
+# periods, long before the 16-cycle reset ends
+[[crossing]]
+scheme = "static"
+from   = ["quadrant_id"]
+reason = "strap of the quadrant's number, static while the core domain is out of reset"
+
+# the tile's abstract, as written by flow/tile.mk
+[vars]
+tile_views = "build/tile/views"
+
+# The routed run of flow/top.mk
+[files]
+synth = "build/top/results/asap7/top/base/1_2_yosys.v"
+odb   = "build/top/results/asap7/top/base/6_final.odb"
+gds   = "build/top/results/asap7/top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "xbar_tile"
+lef  = "$tile_views/xbar_tile.lef"
+gds  = "build/tile/results/asap7/tile/base/6_final.gds"
+lib  = { slow = "$tile_views/xbar_tile_ss.lib", typical = "$tile_views/xbar_tile_tt.lib", fast = "$tile_views/xbar_tile_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Port budgets, from the mean clock arrival
+# ----------------------------------------------------------------------------
+# Every port is driven or loaded by a BUFx4 of the neighbouring block and a
+# short stub of wire.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Credits returned to the cores take the inject budget.
+[[timing.port]]
+name      = ["inj_credit"]
+modes     = ["func"]
+output_ns = [0.0, 0.455]
+
+# Credits and completions from the slice side take the slice budget.
+[[timing.port]]
+name     = ["slc_credit", "flt_credit", "cpl_valid", "cpl_tag"]
+modes    = ["func"]
+input_ns = [0.0, 0.375]
+
+# rst_n enters only the first of the two core reset registers beside its pin.
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.416]
+
+# aresetn comes from the AXI4-Lite interconnect and takes its budget.
+[[timing.port]]
+name     = ["aresetn"]
+modes    = ["func"]
+input_ns = [0.0, 0.830]
+
+# The scan pins carry nothing in the functional mode and keep half the period.
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.416]
+output_ns = [0.0, 0.416]
+
+# In shift the functional ports keep their outside delays, none of them
+# below the smallest functional budget.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.083]
+output_ns = [0.0, 0.375]
+
+# The tester drives and samples the scan pins at half the shift period.
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
