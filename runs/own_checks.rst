@@ -1,0 +1,259 @@
+=================================
+Project checks beside sign-off
+=================================
+
+1 Checks
+========
+
+``signoff`` judges each level on its own. Five short scripts of the project cover what it
+does not: the reset state of the outputs in four-state simulation, a shift through every scan
+chain, the SLVT share over the whole block, the clock figures of each level and the IR drop of
+the two levels summed. Each runs from ``scripts/checks.mk``, and each fails when it cannot run
+(a missing tool, file or report section, an unreadable line, a crash or a time-out).
+
+The targets are listed in the table below. Outputs go to ``CHECK_OUT`` (``build/checks``).
+
+===================== ============================= ==================================================
+Target                Script                        Holds
+===================== ============================= ==================================================
+``check-reset-x``     ``scripts/reset_xcheck.sv``   no control output of ``xbar_top`` is X or Z from
+                                                    the last reset cycle to 48 cycles after release
+``check-scan-tile``   ``scripts/scan_shift.tcl``,   a pattern through each chain of the tile, delayed
+                      ``scripts/scan_shift.sv``     by its length and inverted by its parity
+``check-scan-top``    the same                      the same for the 36 chains of the top
+``check-slvt``        ``scripts/slvt_share.tcl``    at most 28% SLVT cells in the tile, in the top's
+                                                    own cells and over 8 tiles and the top
+``check-levels``      ``scripts/level_figures.tcl`` utilization, insertion delay and skew of each
+                                                    level at SS and FF, from its clock tree on
+``check-ir``          ``scripts/ir_sum.tcl``        tile plus top drop per rail, times 1.25, at most
+                                                    3%, and the tile's drop in the switch core
+``check-own``         all of the above
+===================== ============================= ==================================================
+
+The variables that point a target at other inputs are these. Each database variable defaults to
+the level's newest stage database.
+
+=============================== ==================================================================
+Variable                        Use
+=============================== ==================================================================
+``CHECK_RTL_ROOT``              folder holding a patched copy of ``rtl/`` for ``check-reset-x``
+``CHECK_SCAN_TILE_ODB``         tile database whose netlist is shifted
+``CHECK_SCAN_TILE_CHAINS``      chain table of the tile (``scan_chains.txt`` of its placement)
+``CHECK_SCAN_TOP_ODB``,         the same for the top, whose tile chains are taken from the
+``CHECK_SCAN_TOP_CHAINS``       tile's table
+``CHECK_SCAN_EDIT``             script sourced on the database before the netlist is written
+``CHECK_TILE_ODB``,             databases counted by ``check-slvt``
+``CHECK_TOP_ODB``
+``CHECK_LEVEL_TILE_ODB``,       databases measured by ``check-levels``
+``CHECK_LEVEL_TOP_ODB``
+``CHECK_IR_TILE_REPORTS``,      sign-off reports, one for each power window (default
+``CHECK_IR_TOP_REPORTS``        ``build/signoff/NAME/report.json``)
+``CHECK_IR_TILE_ODB``           tile database that gives the switch core's area
+=============================== ==================================================================
+
+2 Reset simulation
+==================
+
+The bench instantiates ``xbar_top`` from the file list of ``designs/top.json`` with every input
+at 0, ``clk`` at 10 ns and ``aclk`` at half its rate, rising with it. Every register starts at
+X. Both resets are held low for 16 ``clk`` cycles, the power-up minimum of the interface
+specification, and released together at a rising edge of ``aclk``. The outputs are sampled 1 ns
+before each rising edge of ``clk``, from the 16th reset cycle to 48 cycles after release. The
+window covers the initial credits, which start 16 cycles after the core domain leaves reset.
+
+Every one-bit and control output must be 0 or 1: ``inj_credit``, ``slc_valid``, ``flt_valid``,
+the link valids and credits, the AXI ready, valid and response outputs, and ``scan_out``. A flit
+output and ``s_axi_rdata`` may be X only while their valid is low.
+
+The RTL compiles in Icarus Verilog 13 (``-g2012``) as written for ``read_slang``, with two
+warnings and no change. The clock gate is the kit's ``ICGx1_ASAP7_75t_R`` from
+``asap7sc7p5t_SEQ_RVT_TT_220101.v``, whose delayed timing-check nets Icarus connects to the
+inputs. The warnings are these::
+
+    rtl/xbar_axi_regs.sv:212: sorry: constant selects in always_* processes are not fully
+    supported (the process will be sensitive to all bits in 'read_mask[41:0]').
+    rtl/xbar_axi_regs.sv:215: sorry: (the same)
+
+They make the process wake on every bit of ``read_mask`` and do not change its result.
+
+The results are these.
+
+================================================ =================================================
+Input                                            Result
+================================================ =================================================
+RTL as committed                                 ``RESET XCHECK PASS: no control output unknown
+                                                 from cycle 16 to 64``
+``tests/cases/own_reset_lost_head_valid.patch``  ``RESET XCHECK FAIL: 398 unknown output bits``,
+                                                 ``inj_credit`` X from cycle 32 on
+================================================ =================================================
+
+The patch removes the reset of ``head_valid`` in ``xbar_input_buffer``. The unknown head reaches
+the buffer's pop and its credit count, so ``inj_credit`` of every core port is X from cycle 32
+on. The eject valids stay known, because no slice or filter credit arrives in the run and the
+arbiters grant nothing. The patch is applied to a copy of the RTL::
+
+    cp -r rtl build/checks/rtl-copy/ && patch -d build/checks/rtl-copy -p1 \
+      < tests/cases/own_reset_lost_head_valid.patch
+    make check-reset-x CHECK_RTL_ROOT=build/checks/rtl-copy
+
+Note that a register whose next value depends only on reset registers cannot be caught by this
+check. Removing the reset of the switch's output ``valid`` register (``valid <= active``)
+still passes, because ``active`` is 0 once the credit counters are cleared a few cycles into
+the reset, so the register is 0 well before the 16th cycle.
+
+3 Scan shift
+============
+
+The netlist is written from the level's database by ``write_verilog``, without taps, fill and
+decap. Every threshold-voltage flavour is renamed to the kit's RVT model, which has the same
+function. The combinational cells are the kit's models from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell``. ``SDFHx1`` and ``ICGx1`` come from
+``scripts/scan_shift_flop.v`` and ``scripts/scan_shift_gate.v``, because the kit's flop model
+changes QN in the same time step as the clock edge. A flop that is a few buffers deeper in the
+tree would then take its neighbour's new value. The local model changes QN 20 ps after the edge.
+
+The bench holds ``scan_en`` at 1 and ``rst_n`` at 1, and runs ``clk`` at 10 ns. Each chain gets
+its own pseudo-random sequence, and for 200 cycles after its length the bench compares
+``scan_out`` with the bit shifted in ``length`` cycles earlier, inverted if the chain has an odd
+number of flops (``SDFHx1`` has only QN). The expected length and parity are the table at the
+head of ``scan_chains.txt``. A chain that is missing, listed twice or with a parity that does
+not match its length fails.
+
+At the top, the chains through the tiles take their lengths from the tile's table, and the
+tiles are simulated from the netlist that ``check-scan-tile`` wrote.
+
+The results are these. All runs used the tile's database after global routing
+(``5_1_grt.odb``) and the chain table of the same placement, except the first, which used the
+previous run's tree with its own table. A run took about 30 s.
+
+========================================================== ================================================
+Input                                                      Result
+========================================================== ================================================
+tile ``4_cts.odb`` of the previous tree run                ``SCAN SHIFT PASS: 4 chains, 800 bits compared``
+tile ``5_1_grt.odb``                                       ``SCAN SHIFT PASS: 4 chains, 800 bits compared``
+``CHECK_SCAN_EDIT=tests/cases/own_scan_cut_link.tcl``      ``SCAN SHIFT FAIL: 200 of 800 bits wrong``,
+                                                           chain 2 reads X
+``CHECK_SCAN_TILE_CHAINS=``                                ``SCAN SHIFT FAIL: 97 of 800 bits wrong``,
+``tests/cases/own_scan_chains_wrong_length.txt``           chain 1
+top ``3_place.odb``                                        ``SCAN SHIFT FAIL: cannot read
+                                                           build/top/reports/asap7/top/base/scan_chains.txt``
+========================================================== ================================================
+
+The chain lengths of the tile were these.
+
+===== ======= ======== =========
+Chain Clock   Length   Inversion
+===== ======= ======== =========
+0     ``clk`` 1,454    even
+1     ``clk`` 1,455    odd
+2     ``clk`` 1,455    odd
+3     ``clk`` 1,455    odd
+===== ======= ======== =========
+
+The cut link opens the scan input of the 700th flop of chain 2. The wrong table gives chain 1
+as 1,453 flops.
+
+The top's ``3_place.odb`` still holds 6,712 plain ``DFFHQNx1`` and ``DFFHQNx3`` flops, which
+have no model in the run, so ``check-scan-top`` would stop in ``iverilog`` even with a chain
+table. To try the top's path ahead of its chains, its netlist was simulated once by hand with a
+scratch model of those flops and a table that gave chains 32 to 35 one flop each. Chains 0 to
+31, through the eight tile netlists, each passed with 0 of 200 bits wrong, and chains 32 to 35,
+which the top still ties low, failed (``SCAN SHIFT FAIL: 401 of 7200 bits wrong``). That run
+took 8.3 minutes.
+
+4 SLVT share
+============
+
+The script counts the instances whose master ends in ``_ASAP7_75t_SL`` among all standard cells,
+without taps, fill and decap, in the tile's and the top's databases. The top's tile instances
+are counted as eight times the tile's cells. A missing database, or a top that does not hold 8
+tiles, fails.
+
+The results are these.
+
+================================================= ========= ========= ========= ==============
+Input                                             Tile      Top, own  Whole     Result
+================================================= ========= ========= ========= ==============
+tile ``5_1_grt.odb``, top ``3_place.odb``         22.07%    16.30%    21.43%    pass
+tile ``1_synth.odb``, top ``3_place.odb``         31.61%    16.30%    29.46%    fail
+top ``6_final.odb``, which does not exist yet     \-        \-        \-        fail
+================================================= ========= ========= ========= ==============
+
+The passing run counted 22,349 tile cells (4,933 SLVT) and 22,274 of the top's own (3,630 SLVT),
+201,066 cells in all. The synthesized tile is the bad input::
+
+    SLVT SHARE FAIL: over the limit of 28%: tile 31.61%, the whole block 29.46%
+
+5 Utilization, insertion delay and skew
+=======================================
+
+Each level is measured in one session for each corner, with that corner's LVT, RVT and SLVT
+Liberty files (and the tile's timing view at the top), the stage's own SDC with propagated
+clocks, and parasitics from the stage's SPEF or, before routing, estimated at placement with the
+clock wires on M5 as in the flow. The insertion delay is the late clock arrival at each
+register's clock pin, and the skew is the spread of those arrivals. At the top each tile's clock
+pin counts as one sink, at its arrival plus the tile's mean insertion delay at the same corner.
+OpenSTA's launch-to-capture skew, which includes the clock gates, is printed as well. The
+figures are written as ``FIGURE`` lines to ``CHECK_OUT/levels/LEVEL_CORNER.txt``.
+
+The tile's figures from ``5_1_grt.odb`` are these.
+
+=========================== ========= =========
+Figure                      SS        FF
+=========================== ========= =========
+utilization, taps included  60.4%     60.4%
+registers                   5,819     5,819
+insertion delay, min        232.3 ps  129.0 ps
+insertion delay, max        279.7 ps  166.3 ps
+insertion delay, mean       254.0 ps  143.9 ps
+skew at registers           47.5 ps   37.3 ps
+launch-to-capture skew      183.7 ps  122.0 ps
+=========================== ========= =========
+
+The launch-to-capture figure is set by the clock gate inside the inject pipeline
+(``g_inject[1].u_inject/u_i2_clock_gate``), whose clock pin is about 160 ps earlier than the
+latest register at SS. The utilization has grown from 51.8% at placement to 60.4% with the tree
+and the hold buffers.
+
+The top has no database after clock tree synthesis yet, so ``check-levels-top`` fails::
+
+    LEVEL FIGURES FAIL: top has no database after clock tree synthesis (4_cts.odb or later in
+    build/top/results/asap7/top/base)
+
+6 Summed IR drop
+================
+
+The script takes the ``drop/NET`` items of the ``ir`` check from each level's sign-off report,
+the worst power window of each rail, adds the tile's and the top's shares, and multiplies by
+1.25, since the drop is linear in the current. The sum must not exceed 3%. It also reports the
+tile's worst VDD drop inside the switch core, from ``ir/VDD.voltage.csv`` beside the tile's
+report. The switch core is the middle third of the core's width, where ``flow/tile/pdn.tcl``
+adds M5 straps at half pitch, and the height of the express band stored in the tile's database.
+The supply voltage is taken from the report's own drop in mV and percent.
+
+No sign-off report with an IR figure exists yet, so the check fails now::
+
+    IR SUM FAIL: cannot read build/signoff/tile/report.json
+
+It was run on hand-made reports in ``tests/cases/own_ir_pass`` and ``tests/cases/own_ir_fail``,
+with the tile's database for the switch core (x 39.60 to 78.12 um, y 18.10 to 41.84 um).
+
+====================== ========== ========= ============== ==================================
+Case                   Tile VDD   Top VDD   VDD at 1.25x   Result
+====================== ========== ========= ============== ==================================
+``own_ir_pass``        0.72%      1.40%     2.650%         pass, switch core 0.720% (5.04 mV)
+``own_ir_fail``        0.72%      1.75%     3.087%         ``IR SUM FAIL: over 3.0% at 1.25
+                                                           times: VDD 3.087%``
+====================== ========== ========= ============== ==================================
+
+Note that the locked limits (0.8% and 1.6% at the workload's power) are exactly the shares, so
+the sum can only fail when a level also fails its own limit.
+
+7 Not run
+=========
+
+The top's scan shift, its clock figures and the summed IR drop have not run on real inputs, and
+each fails now for want of its input: the top's own chains, its clock tree and the sign-off IR
+reports. The top's clock figures were run once on ``3_place.odb`` to try the script's path (8
+tile clock pins found), with no tree and so no meaningful figures. The tile's figures and its
+scan shift come from a database before detailed routing, with placement parasitics.

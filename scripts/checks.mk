@@ -1,0 +1,110 @@
+# ============================================================================
+# checks.mk
+# Project checks beside the sign-off command
+# ============================================================================
+
+CHECK_OUT       ?= build/checks
+CHECK_THREADS   ?= 2
+CHECK_OPENROAD  := openroad -no_splash -exit -threads $(CHECK_THREADS)
+CHECK_STAGES    := 6_final 5_3_fillcell 5_2_route 5_1_grt 4_cts 3_place
+
+# Newest stage database of a level
+CHECK_FOUND      = $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/results/asap7/$(1)/base/$(stage).odb))
+CHECK_NEWEST     = $(if $(call CHECK_FOUND,$(1)),$(firstword $(shell ls -t $(call CHECK_FOUND,$(1)))))
+
+.PHONY: check-own check-reset-x check-scan check-scan-tile check-scan-top check-slvt \
+        check-levels check-levels-tile check-levels-top check-ir
+
+check-own: check-reset-x check-scan check-slvt check-levels check-ir
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation of the RTL
+# ----------------------------------------------------------------------------
+# CHECK_RTL_ROOT points the run at a patched copy of the RTL.
+CHECK_RTL_ROOT  ?= .
+CHECK_TOP_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/top.json'))['files']))")
+CHECK_SEQ_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+check-reset-x:
+	mkdir -p $(CHECK_OUT)/reset
+	iverilog -g2012 -s reset_xcheck -o $(CHECK_OUT)/reset/xcheck.vvp \
+	  $(addprefix $(CHECK_RTL_ROOT)/,$(CHECK_TOP_RTL)) $(CHECK_SEQ_CELLS) scripts/reset_xcheck.sv \
+	  > $(CHECK_OUT)/reset/build.log 2>&1 || { grep -v ifnone $(CHECK_OUT)/reset/build.log; exit 1; }
+	timeout 600 vvp -n $(CHECK_OUT)/reset/xcheck.vvp | tee $(CHECK_OUT)/reset/xcheck.log | grep -v '^FAIL' || true
+	@grep '^FAIL' $(CHECK_OUT)/reset/xcheck.log | head -20 || true
+	grep -q '^RESET XCHECK PASS' $(CHECK_OUT)/reset/xcheck.log
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+# CHECK_SCAN_EDIT names a script that alters the database before the netlist
+# is written.
+CHECK_SCAN_TILE_ODB    ?= $(call CHECK_NEWEST,tile)
+CHECK_SCAN_TILE_CHAINS ?= build/tile/reports/asap7/tile/base/scan_chains.txt
+CHECK_SCAN_TOP_ODB     ?= $(call CHECK_NEWEST,top)
+CHECK_SCAN_TOP_CHAINS  ?= build/top/reports/asap7/top/base/scan_chains.txt
+CHECK_SCAN_EDIT        ?=
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile:
+	mkdir -p $(CHECK_OUT)/scan/tile
+	CHECK_SCAN_ODB=$(CHECK_SCAN_TILE_ODB) CHECK_SCAN_CHAINS=$(CHECK_SCAN_TILE_CHAINS) \
+	CHECK_SCAN_OUT=$(CHECK_OUT)/scan/tile CHECK_SCAN_EDIT=$(CHECK_SCAN_EDIT) \
+	  $(CHECK_OPENROAD) scripts/scan_shift.tcl | tee $(CHECK_OUT)/scan/tile/check.log
+
+# The tiles are simulated from the netlist that the tile's run wrote.
+check-scan-top: check-scan-tile
+	mkdir -p $(CHECK_OUT)/scan/top
+	CHECK_SCAN_ODB=$(CHECK_SCAN_TOP_ODB) CHECK_SCAN_CHAINS=$(CHECK_SCAN_TOP_CHAINS) \
+	CHECK_SCAN_OUT=$(CHECK_OUT)/scan/top CHECK_SCAN_EDIT=$(CHECK_SCAN_EDIT) \
+	CHECK_SCAN_MACROS=$(CHECK_OUT)/scan/tile/xbar_tile.v CHECK_SCAN_BLOCK_CHAINS=$(CHECK_SCAN_TILE_CHAINS) \
+	  $(CHECK_OPENROAD) scripts/scan_shift.tcl | tee $(CHECK_OUT)/scan/top/check.log
+
+# ----------------------------------------------------------------------------
+# SLVT share of the whole block
+# ----------------------------------------------------------------------------
+CHECK_TILE_ODB ?=
+CHECK_TOP_ODB  ?=
+
+check-slvt:
+	mkdir -p $(CHECK_OUT)
+	CHECK_TILE_ODB=$(CHECK_TILE_ODB) CHECK_TOP_ODB=$(CHECK_TOP_ODB) \
+	  $(CHECK_OPENROAD) scripts/slvt_share.tcl | tee $(CHECK_OUT)/slvt_share.log
+
+# ----------------------------------------------------------------------------
+# Utilization, insertion delay and skew of each level
+# ----------------------------------------------------------------------------
+# The top's run reads the tile's figures at the same corner.
+CHECK_LEVEL_TILE_ODB ?=
+CHECK_LEVEL_TOP_ODB  ?=
+
+check-levels: check-levels-tile check-levels-top
+
+check-levels-tile:
+	mkdir -p $(CHECK_OUT)/levels
+	for corner in slow fast; do \
+	  CHECK_LEVEL=tile CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_OUT)/levels CHECK_LEVEL_ODB=$(CHECK_LEVEL_TILE_ODB) \
+	    $(CHECK_OPENROAD) scripts/level_figures.tcl | grep -v STA-1212 | tee $(CHECK_OUT)/levels/tile_$$corner.log; \
+	done
+
+check-levels-top: check-levels-tile
+	mkdir -p $(CHECK_OUT)/levels
+	for corner in slow fast; do \
+	  CHECK_LEVEL=top CHECK_CORNER=$$corner CHECK_OUT=$(CHECK_OUT)/levels CHECK_LEVEL_ODB=$(CHECK_LEVEL_TOP_ODB) \
+	    $(CHECK_OPENROAD) scripts/level_figures.tcl | grep -v STA-1212 | tee $(CHECK_OUT)/levels/top_$$corner.log; \
+	done
+
+# ----------------------------------------------------------------------------
+# IR drop of tile and top summed at 1.25 times
+# ----------------------------------------------------------------------------
+# One report for each power window of a level.
+CHECK_IR_TILE_REPORTS ?= build/signoff/tile/report.json
+CHECK_IR_TOP_REPORTS  ?= build/signoff/top/report.json
+CHECK_IR_TILE_ODB     ?=
+
+check-ir:
+	mkdir -p $(CHECK_OUT)
+	CHECK_IR_TILE_REPORTS="$(CHECK_IR_TILE_REPORTS)" CHECK_IR_TOP_REPORTS="$(CHECK_IR_TOP_REPORTS)" \
+	CHECK_IR_TILE_ODB=$(CHECK_IR_TILE_ODB) \
+	  $(CHECK_OPENROAD) scripts/ir_sum.tcl | tee $(CHECK_OUT)/ir_sum.log
