@@ -32,7 +32,7 @@
     "inc": [],
     "data": ["tb/vectors"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=random", "+test=ordering", "+test=slow_completion", "+test=mask_load", "+test=core_reset", "+test=axi_reset", "+test=registers", "+test=stray", "+test=skew", "+test=vectors"]
   },
   "spec": "doc/spec.rst",
   "model": "model/xbar_model.py",

@@ -162,37 +162,87 @@ def arbitration_traces(rng, count):
 
 
 # ----------------------------------------------------------------------------
-# Ordering scenarios of one source
+# Ordering scenarios at one tile
 # ----------------------------------------------------------------------------
-def scenario_words(tile, port, distance, injections, completions):
-    """injections: list of (cycle, line key); completions: {cycle: tag}."""
-    inject = {cycle: (key, index) for index, (cycle, key) in enumerate(injections)}
-    arrivals = model.run_scenario(inject, completions, distance)
-    length = max([a["cycle"] for a in arrivals] + list(completions)) + 8
-    words = [f"{(KIND_START << 28) | (tile << 24) | (port << 23) | (distance << 20) | length:08x}"]
-    for cycle, key in injections:
-        words.append(f"{(KIND_INJECT << 28) | (key << 16) | cycle:08x}")
-    for cycle, tag in sorted(completions.items()):
-        words.append(f"{(KIND_COMPLETION << 28) | (tag << 16) | cycle:08x}")
-    for arrival in sorted(arrivals, key=lambda a: a["cycle"]):
-        words.append(f"{(KIND_ARRIVAL << 28) | (arrival['id'] << 20) | (arrival['tag'] << 16) | arrival['cycle']:08x}")
-    if len(arrivals) != len(injections):
-        raise ValueError(f"scenario loses flits: {arrivals}")
-    return words, arrivals
+class Scenario:
+    """Injections and completions of the two ports of one tile, to one home."""
+
+    def __init__(self, name, tile, distance=0):
+        self.name = name
+        self.tile = tile
+        self.distance = distance
+        self.injections = {0: [], 1: []}
+        self.completions = {0: {}, 1: {}}
+        self.stray = {0: [], 1: []}
+
+    def inject(self, port, cycle, key):
+        self.injections[port].append((cycle, key))
+
+    def complete(self, port, cycle, tag):
+        self.completions[port][cycle] = tag
+
+    def arrivals(self):
+        result = []
+        for port in (0, 1):
+            inject = {c: (k, i) for i, (c, k) in enumerate(self.injections[port])}
+            if not inject:
+                continue
+            stray = []
+            for arrival in model.run_scenario(inject, self.completions[port], self.distance, stray=stray):
+                result.append(dict(arrival, port=port))
+            self.stray[port] = stray
+        result.sort(key=lambda a: (a["cycle"], a["port"]))
+        cycles = [a["cycle"] for a in result]
+        if len(set(cycles)) != len(cycles):
+            raise ValueError(f"{self.name}: two arrivals at the home in one cycle")
+        return result
+
+    def close(self):
+        """Completes every entry that the scenario leaves valid."""
+        for port in (0, 1):
+            inject = {c: (k, i) for i, (c, k) in enumerate(self.injections[port])}
+            if not inject:
+                continue
+            pipe = model.InjectPipeline(self.distance)
+            last = max(list(inject) + list(self.completions[port]))
+            for cycle in range(last + 40):
+                pipe.step(inject.get(cycle), self.completions[port].get(cycle))
+            cycle = last + 40
+            for entry, valid in enumerate(pipe.valid):
+                if valid:
+                    self.complete(port, cycle, entry)
+                    cycle += 1
+
+    def words(self):
+        self.close()
+        arrivals = self.arrivals()
+        last = [a["cycle"] for a in arrivals]
+        for port in (0, 1):
+            last += list(self.completions[port])
+        length = max(last) + 8
+        words = [f"{(KIND_START << 28) | (self.tile << 24) | (self.distance << 20) | length:08x}"]
+        for port in (0, 1):
+            for cycle, key in self.injections[port]:
+                words.append(f"{(KIND_INJECT << 28) | (port << 27) | ((key & 0x7FF) << 16) | cycle:08x}")
+            for cycle, tag in sorted(self.completions[port].items()):
+                stray = 1 if cycle in self.stray[port] else 0
+                words.append(f"{(KIND_COMPLETION << 28) | (port << 27) | (stray << 26) | (tag << 16) | cycle:08x}")
+        for a in arrivals:
+            words.append(f"{(KIND_ARRIVAL << 28) | (a['port'] << 27) | (a['id'] << 20) | (a['tag'] << 16) | a['cycle']:08x}")
+        return words
 
 
-def play(injections, distance, delays=None, pins=None, default=2):
+def play(scenario, port, delays=None, pins=None, default=2):
     """Completions at arrival plus a delay, or pinned to a cycle, one per cycle."""
     delays = delays or {}
     pins = pins or {}
-    pipe = model.InjectPipeline(distance)
-    inject = {cycle: (key, index) for index, (cycle, key) in enumerate(injections)}
-    completions = {}
+    pipe = model.InjectPipeline(scenario.distance)
+    inject = {cycle: (key, index) for index, (cycle, key) in enumerate(scenario.injections[port])}
     pending = {}
     for cycle in range(400):
         tag = pending.pop(cycle, None)
         if tag is not None:
-            completions[cycle] = tag
+            scenario.complete(port, cycle, tag)
         before = len(pipe.arrivals)
         pipe.step(inject.get(cycle), tag)
         for arrival in pipe.arrivals[before:]:
@@ -204,72 +254,150 @@ def play(injections, distance, delays=None, pins=None, default=2):
             if due in pending:
                 raise ValueError(f"two completions pinned to cycle {due}")
             pending[due] = arrival["tag"]
-    return completions
+
+
+def directed_scenarios():
+    scenarios = []
+
+    # same line twice from one source, back to back
+    s = Scenario("same line twice", 2)
+    s.inject(0, 0, 5)
+    s.inject(0, 1, 5)
+    play(s, 0, {0: 3, 1: 1})
+    scenarios.append(s)
+
+    # completion in the cycle of the compare: flit 1 is compared in cycle 7
+    s = Scenario("completion at compare", 2, 1)
+    s.inject(1, 0, 6)
+    s.inject(1, 6, 6)
+    play(s, 1, pins={0: 7})
+    scenarios.append(s)
+
+    # completion in the cycle of a hold decision of flit 1
+    s = Scenario("completion at hold", 5)
+    for cycle, key in ((0, 7), (1, 7), (2, 8)):
+        s.inject(0, cycle, key)
+    play(s, 0, pins={0: 9})
+    scenarios.append(s)
+
+    # completion in the cycle of the allocation of the last free entry, then a full table
+    depth = model.ORDER_DEPTH
+    s = Scenario("completion at allocation and full table", 6, 1)
+    for cycle in range(depth):
+        s.inject(1, cycle, 20 + cycle)
+    s.inject(1, depth, 60)
+    s.inject(1, depth + 1, 61)
+    play(s, 1, pins={2: depth + 1}, default=depth + 6)
+    scenarios.append(s)
+
+    # same line three times around other lines, with the other port on the same lines
+    s = Scenario("same line behind other lines", 0)
+    for cycle, key in ((0, 9), (1, 10), (2, 11), (3, 12), (4, 9), (5, 13), (6, 9)):
+        s.inject(0, cycle, key)
+    for cycle, key in ((7, 9), (8, 9), (14, 10)):
+        s.inject(1, cycle, key)
+    play(s, 0, {0: 5, 4: 0, 1: 9})
+    play(s, 1, {0: 1, 1: 4})
+    scenarios.append(s)
+    return scenarios
+
+
+# ----------------------------------------------------------------------------
+# Counterexamples written as test cases
+# ----------------------------------------------------------------------------
+def case_scenarios(path):
+    """The Cycles table of a case file, and its sweep where one is given."""
+    text = open(path).read().splitlines()
+    name = os.path.basename(path)
+    rows = []
+    header = None
+    inside = False
+    for line in text:
+        if line.strip() == "Cycles":
+            inside = True
+            continue
+        if inside and header is None and line.strip():
+            header = [c.strip() for c in re.split(r"\s{2,}", line.strip())]
+            continue
+        if inside and header is not None:
+            if not line.strip():
+                break
+            cells = [c.strip() for c in re.split(r"\s{2,}", line.strip())]
+            rows.append(dict(zip(header, cells)))
+    if not rows:
+        return []
+
+    lines = {}
+    base = Scenario(name, 4)
+    expected = []
+    for row in rows:
+        if "-" in row["cycle"]:
+            continue
+        cycle = int(row["cycle"])
+        for column, value in row.items():
+            port_match = re.search(r"port (\d)", column)
+            port = int(port_match.group(1)) if port_match else 0
+            if column.startswith("port") and "inject" in column and value != "-":
+                flit, line = re.match(r"(\w+), line (\w+)", value).groups()
+                key = lines.setdefault(line, 300 + 16 * len(lines))
+                base.inject(port, cycle, key)
+            elif column.startswith("cpl") and value != "-":
+                base.complete(port, cycle, int(re.match(r"tag (\d+)", value).group(1)))
+            elif column == "must happen" and value.startswith("slc_valid"):
+                flit = re.match(r"slc_valid with (\w+)", value).group(1)
+                tag = int(re.search(r"tag (\d+)", value).group(1))
+                expected.append((cycle, flit, tag))
+
+    # the model must agree with every arrival that the case states
+    names = {}
+    for port in (0, 1):
+        index = 0
+        for row in rows:
+            column = f"port {port} inject"
+            if column in row and row[column] != "-" and "-" not in row["cycle"]:
+                names[(port, index)] = row[column].split(",")[0]
+                index += 1
+    got = [(a["cycle"], names[(a["port"], a["id"])], a["tag"]) for a in base.arrivals()]
+    if got != expected:
+        raise ValueError(f"{name}: model gives {got}, the case states {expected}")
+    scenarios = [base]
+
+    # sweeps of the completion cycle
+    if name == "ordering_back_to_back.txt":
+        for gap in (0, 2, 4):
+            for completion in (5, 8, 12):
+                s = Scenario(f"{name} gap {gap} completion {completion}", 4)
+                s.inject(0, 0, 300)
+                s.inject(0, 1 + gap, 300)
+                s.complete(0, completion, 0)
+                arrival = s.arrivals()[1]["cycle"]
+                if arrival != max(gap + 5, completion + 3):
+                    raise ValueError(f"{s.name}: model gives {arrival}")
+                s.complete(0, arrival + 4, 0)
+                scenarios.append(s)
+    if name == "ordering_completion_at_compare.txt":
+        for completion in range(5, 13):
+            s = Scenario(f"{name} completion {completion}", 4)
+            s.inject(0, 0, 300)
+            s.inject(0, 6, 300)
+            s.complete(0, completion, 0)
+            arrival = s.arrivals()[1]["cycle"]
+            if arrival != max(10, completion + 3):
+                raise ValueError(f"{s.name}: model gives {arrival}")
+            s.complete(0, arrival + 4, 0)
+            scenarios.append(s)
+    return scenarios
 
 
 def ordering_scenarios(case_files):
-    words = []
-    notes = []
-
-    # same line twice from one source, back to back
-    injections = [(0, 5), (1, 5)]
-    words += scenario_words(2, 0, 0, injections, play(injections, 0, {0: 3, 1: 1}))[0]
-    notes.append("same line twice")
-
-    # completion in the cycle of the compare: flit 1 is compared in cycle 7
-    injections = [(0, 6), (6, 6)]
-    words += scenario_words(2, 1, 1, injections, play(injections, 1, pins={0: 7}))[0]
-    notes.append("completion at compare")
-
-    # completion in the cycle of a hold decision of flit 1
-    injections = [(0, 7), (1, 7), (2, 8)]
-    words += scenario_words(5, 0, 0, injections, play(injections, 0, pins={0: 9}))[0]
-    notes.append("completion at hold")
-
-    # completion in the cycle of the allocation of flit 7, then a full table
-    injections = [(c, 20 + c) for c in range(8)] + [(8, 40), (9, 41)]
-    completions = play(injections, 1, pins={2: 9}, default=14)
-    words += scenario_words(6, 1, 1, injections, completions)[0]
-    notes.append("completion at allocation and full table")
-
-    # same line three times around other lines
-    injections = [(0, 9), (1, 10), (2, 11), (3, 12), (4, 9), (5, 13), (6, 9)]
-    words += scenario_words(0, 0, 0, injections, play(injections, 0, {0: 5, 4: 0, 1: 9}))[0]
-    notes.append("same line behind other lines")
-
+    scenarios = directed_scenarios()
     for path in case_files:
-        scenario = case_scenario(path)
-        if scenario is None:
-            continue
-        tile, port, distance, injections, completions = scenario
-        words += scenario_words(tile, port, distance, injections, completions)[0]
-        notes.append(os.path.basename(path))
-
+        scenarios += case_scenarios(path)
+    words = []
+    for scenario in scenarios:
+        words += scenario.words()
     words.append(f"{KIND_END << 28:08x}")
-    return words, notes
-
-
-def case_scenario(path):
-    """Reads inject and completion lines of a counterexample written as a test case."""
-    injections = []
-    completions = {}
-    tile, port, distance = 4, 0, 0
-    with open(path) as handle:
-        for text in handle:
-            text = text.split("#")[0].strip()
-            if not text:
-                continue
-            inject = re.match(r"^(\d+)\s+inject\s+(?:line\s+)?(\w+)", text)
-            complete = re.match(r"^(\d+)\s+(?:complete|completion)\s+(?:tag\s+|entry\s+)?(\d+)", text)
-            if inject:
-                key = inject.group(2)
-                key = int(key) if key.isdigit() else (sum(ord(ch) for ch in key) & 0xFFF)
-                injections.append((int(inject.group(1)), key + 200))
-            elif complete:
-                completions[int(complete.group(1))] = int(complete.group(2))
-    if not injections:
-        return None
-    return tile, port, distance, injections, completions
+    return words, [s.name for s in scenarios]
 
 
 # ----------------------------------------------------------------------------
@@ -295,7 +423,7 @@ def main():
 
     print(f"hash: {len(sets)} mask sets, {len(cases)} cases")
     print(f"arbiter: {made} traces, {differ} differ from plain round robin")
-    print(f"order: {len(notes)} scenarios ({', '.join(notes)})")
+    print(f"order: {len(notes)} scenarios")
 
 
 if __name__ == "__main__":

@@ -11,7 +11,7 @@ import sys
 # ----------------------------------------------------------------------------
 LINE_BITS = 42
 NUMBER_BITS = 5
-ORDER_DEPTH = 8
+ORDER_DEPTH = 16
 INJECT_CREDITS = 5
 AGE_LIMIT_RESET = 8
 COUNTER_MAX = 15
@@ -166,10 +166,15 @@ class InjectPipeline:
         self.valid = [False] * depth
         self.lines = [0] * depth
         self.arrivals = []
+        self.stray = []
         self.cycle = 0
 
     def step(self, inject=None, completion=None):
-        """Advance one cycle; inject is a line, completion a tag."""
+        """Advance one cycle; inject is a line, completion a tag.
+
+        A completion for an entry that is not valid is ignored and counted
+        in stray, as the tile's STRAY_CPL flag would be.
+        """
         cycle = self.cycle
         leaving = None
         if self.i2 is not None:
@@ -197,7 +202,7 @@ class InjectPipeline:
             if completion < self.depth and self.valid[completion]:
                 self.valid[completion] = False
             else:
-                raise ValueError(f"stray completion {completion} in cycle {cycle}")
+                self.stray.append(cycle)
         if leaving is not None:
             flit, entry = leaving
             self.valid[entry] = True
@@ -215,7 +220,7 @@ class InjectPipeline:
         return len(self.buffer) + (1 if self.i2 is not None else 0)
 
 
-def run_scenario(injections, completions, distance=0, cycles=None):
+def run_scenario(injections, completions, distance=0, cycles=None, stray=None):
     """injections: {cycle: (line, id)}, completions: {cycle: tag}."""
     pipe = InjectPipeline(distance)
     last = max(list(injections) + list(completions) + [0])
@@ -224,6 +229,10 @@ def run_scenario(injections, completions, distance=0, cycles=None):
         pipe.step(injections.get(cycle), completions.get(cycle))
         if len(pipe.buffer) > INJECT_CREDITS - 1:
             raise ValueError(f"scenario overfills the inject buffer in cycle {cycle}")
+    if stray is not None:
+        stray.extend(pipe.stray)
+    elif pipe.stray:
+        raise ValueError(f"stray completions in cycles {pipe.stray}")
     return pipe.arrivals
 
 
@@ -310,12 +319,12 @@ def self_test():
         failures.append("link drop")
 
     # one flit per cycle while 4 + 2d + L fits the table
-    for distance, latency in ((1, 2), (0, 4), (2, 0)):
+    for distance, latency in ((1, ORDER_DEPTH - 6), (0, ORDER_DEPTH - 4), (2, ORDER_DEPTH - 8)):
         rate = steady_rate(distance, latency)
         if abs(rate - 1.0) > 0.02:
             failures.append(f"rate {rate:.3f} for d={distance} L={latency}")
-    rate = steady_rate(1, 10)
-    if abs(rate - ORDER_DEPTH / 16) > 0.02:
+    rate = steady_rate(1, ORDER_DEPTH + 4)
+    if abs(rate - ORDER_DEPTH / (ORDER_DEPTH + 10)) > 0.02:
         failures.append(f"long loop rate {rate:.3f}")
 
     # same line twice: the second leaves I2 in the cycle after the completion
@@ -324,10 +333,9 @@ def self_test():
         failures.append(f"same line arrivals {arrivals}")
 
     # completion in the cycle of an allocation is not given out
-    inject = {c: (100 + c, c) for c in range(4)}
-    inject.update({c + 4: (104 + c, c + 4) for c in range(4)})
-    arrivals = run_scenario(inject, {9: 2, 12: 0})
-    if [a["tag"] for a in arrivals] != [0, 1, 2, 3, 4, 5, 6, 7]:
+    inject = {c: (100 + c, c) for c in range(ORDER_DEPTH)}
+    arrivals = run_scenario(inject, {ORDER_DEPTH + 1: 2})
+    if [a["tag"] for a in arrivals] != list(range(ORDER_DEPTH)):
         failures.append(f"allocation tags {arrivals}")
 
     # fair rotation of four backlogged inputs

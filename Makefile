@@ -1,0 +1,42 @@
+# ============================================================================
+# Makefile
+# Models, bench, flow stages and checks of the crossbar
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export TMPDIR := /tmp
+
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: help
+help:
+	@echo "make model          protocol models (rumur, outside CI)"
+	@echo "make vectors        reference-model vectors for the bench"
+	@echo "make bench          every bench run on the RTL"
+	@echo "make tile-place     tile through global placement"
+	@echo "make top-place      top through global placement"
+	@echo "make ci             the checks that CI runs"
+
+include model/murphi.mk
+include tb/bench.mk
+include flow/tile.mk
+include flow/top.mk
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-tile ci-top
+ci: ci-function ci-tile ci-top
+
+ci-function:
+	signoff run signoff/top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function
+	signoff run signoff/tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/tile-function
+
+ci-tile: tile-place tile-check tile-early
+
+ci-top: top-early
