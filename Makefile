@@ -30,11 +30,14 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-tile ci-top
-ci: ci-function ci-tile ci-top
+# The four parts are independent, so CI runs them side by side.
+.PHONY: ci ci-top-function ci-tile-function ci-tile ci-top
+ci: ci-top-function ci-tile-function ci-tile ci-top
 
-ci-function:
+ci-top-function:
 	signoff run signoff/top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function
+
+ci-tile-function:
 	signoff run signoff/tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/tile-function
 
 ci-tile: tile-place tile-check tile-early

@@ -239,9 +239,10 @@ Address    Name                 Access Reset Content
 ========== ==================== ====== ===== ===============================================
 
 A write to a mask, to ``AGE_LIMIT`` or to ``CONTROL`` with ``LOAD`` set while ``BUSY`` is 1 gets
-SLVERR and changes nothing. An error bit is set within 24 ``clk`` cycles of its event and stays
-set until software writes 1 to it. Where an event and a write of 1 meet in one cycle, the bit
-stays set.
+SLVERR and changes nothing. An error bit is set within 24 ``clk`` cycles of its event. The event
+of a link end's drop is the cycle in which the flit reaches the head of its skid buffer, which
+under traffic can be later than its arrival. The bit stays set until software writes 1 to it.
+Where an event and a write of 1 meet in one cycle, the bit stays set.
 
 9.3 Mask load
 -------------

@@ -623,13 +623,21 @@ estimate needs about 7,370 um2, which at 2:1 is about 121 by 61 um. The planned 
 62 um (7,750 um2), which reaches 52% at about 4,030 um2 of cells and so leaves about 5% for
 growth.
 
-The outline is sized from the first synthesis, whose cell area replaces the estimate above. The
-core area is then that cell area divided by 0.52, at 2:1.
+The outline is sized from the synthesis, whose cell area replaces the estimate above. The core
+area is the cell area with every flop counted as a scan flop, divided by 0.52, at 2:1. The runs
+gave these outlines.
 
-.. note::
+======================================== ============= ============= ======================
+Run                                      Cell area     With scan     Core (die) in um
+======================================== ============= ============= ======================
+tile first_synthesis, 8 entries a source 2,642 um2     3,027 um2     107.8 x 54.0
+                                                                     (109.9 x 56.2)
+tile hold_repair, 16 entries a source    3,014 um2     3,438 um2     115.6 x 57.8
+                                                                     (117.7 x 59.9)
+======================================== ============= ============= ======================
 
-   Tile cell area from the first synthesis, and the outline that follows from it: to be set
-   from the first synthesis run.
+The tile is smaller than planned because the injection pipelines and the switch came out at
+about two thirds of their estimates. The die keeps four rows of margin all round for the pins.
 
 10.2 Tile placement and pins
 ----------------------------
@@ -701,8 +709,12 @@ The end widths are planned estimates and are set from the first synthesis of the
 above and below the row carry the top's wires from each die pin to its tile pin and the clock
 trunk. Each top pin lies directly above or below the tile pin that it serves, the scan pins of tile
 chains included. The link ports sit on the west and east edges, and the AXI4-Lite ports,
-``aclk``, ``aresetn``, ``rst_n`` and ``quadrant_id`` on the west edge. ``clk`` enters at the
-middle of the south edge and ``scan_en`` at the middle of the north edge. The pins of the top's
+``aclk``, ``aresetn`` and ``quadrant_id`` on the west edge. ``clk`` and ``rst_n`` enter at the
+middle of the south edge, where the first core reset register stands, and ``scan_en`` at the
+middle of the north edge. The flow derives the tile pitch, the end widths and the die from the
+tile's LEF. With the 109.9 um tile of the first synthesis (run top place_tile_views) the pitch
+was 121.824 um, the channels 11.88 um, the west end 51.84 um, the east end 36.29 um and the die
+1050.84 by 69.12 um. The pins of the top's
 own chains are beside the west end, inputs on the north edge and outputs on the south.
 
 10.5 Bumps
@@ -790,8 +802,8 @@ transit         4              3              full
 both averaged   4              3.5            half
 =============== ============== ============== ================
 
-The workload prints the bounds of the windows as ``FIGURE throughput_from_ns``,
-``FIGURE throughput_to_ns``, ``FIGURE transit_from_ns`` and ``FIGURE transit_to_ns``. The
+The workload prints the bounds of the windows as ``FIGURE throughput_start_ns``,
+``FIGURE throughput_end_ns``, ``FIGURE transit_start_ns`` and ``FIGURE transit_end_ns``. The
 sign-off configuration of each level runs once for each window.
 
 12 Scan and clock gating

@@ -8,9 +8,7 @@ TILE_RESULTS  := $(TILE_BUILD)/results/asap7/tile/base
 TILE_REPORTS  := $(TILE_BUILD)/reports/asap7/tile/base
 TILE_VIEWS    := $(TILE_BUILD)/views
 
-# The platform sets DONT_USE_CELLS itself, so the list goes on the command
-# line. DFFHQx4 has no scan twin.
-TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+include flow/tile/dont_use.mk
 
 TILE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
@@ -23,7 +21,9 @@ TILE_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open(
 # ----------------------------------------------------------------------------
 # Inputs by stage
 # ----------------------------------------------------------------------------
-TILE_INPUTS_synth     := $(TILE_RTL) designs/tile.json flow/tile.mk \
+# The RTL list comes from designs/tile.json, whose bench part the flow does
+# not read, so the file itself is not an input.
+TILE_INPUTS_synth     := $(TILE_RTL) flow/tile/dont_use.mk \
                          flow/tile/config.mk constraints/tile_func.sdc \
                          constraints/tile_flow.sdc
 TILE_INPUTS_floorplan := flow/tile/pins.tcl flow/tile/pdn.tcl \

@@ -200,6 +200,9 @@ set routed_nets 0
 set in_band {}
 set above {}
 set top_level [$m6 getRoutingLevel]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -209,17 +212,21 @@ foreach net [$block getNets] {
     continue
   }
   incr routed_nets
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
-    } else {
-      set layer [$shape getTechLayer]
-    }
-    if {[$layer getRoutingLevel] > $top_level} {
-      lappend above [$net getName]
-    } elseif {$layer eq $m6 && [$shape yMax] > $band_low && [$shape yMin] < $band_high} {
-      lappend in_band [$net getName]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if {[$layer getRoutingLevel] > $top_level} {
+        lappend above [$net getName]
+      } elseif {$layer eq $m6 && [$shape yMax] > $band_low && [$shape yMin] < $band_high} {
+        lappend in_band [$net getName]
+      }
     }
   }
 }
@@ -390,8 +397,8 @@ foreach inst [$block getInsts] {
 verdict [expr {$plain == 0}] "every register is a scan flop ($plain plain, [dict size $scan_flops] scan)"
 
 proc follow {net} {
-  # The load pins of a net, through buffers and inverters, that are scan
-  # inputs or ports, each with the inverters passed on the way
+  # The load pins of a net, through buffers, hold delay cells and inverters,
+  # that are scan inputs or ports, each with the inverters passed on the way
   set found {}
   set queue [list [list $net 0]]
   while {[llength $queue]} {
@@ -411,7 +418,7 @@ proc follow {net} {
       set master [[$inst getMaster] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst $inversions]
-      } elseif {[string match BUF* $master]} {
+      } elseif {[string match BUF* $master] || [string match HB* $master]} {
         lappend queue [list [[$inst findITerm Y] getNet] $inversions]
       } elseif {[string match INV* $master]} {
         lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]

@@ -77,6 +77,44 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+  "inj_flit[4]", "inj_flit[5]", "inj_flit[6]", "inj_flit[7]", "inj_flit[8]",
+  "inj_flit[9]", "inj_flit[10]", "inj_flit[11]", "inj_flit[12]",
+  "inj_flit[13]", "inj_flit[14]", "inj_flit[15]", "inj_flit[16]",
+  "inj_flit[17]", "inj_flit[18]", "inj_flit[19]", "inj_flit[132]",
+  "inj_flit[133]", "inj_flit[134]", "inj_flit[135]", "inj_flit[136]",
+  "inj_flit[137]", "inj_flit[138]", "inj_flit[139]", "inj_flit[140]",
+  "inj_flit[141]", "inj_flit[142]", "inj_flit[143]", "inj_flit[144]",
+  "inj_flit[145]", "inj_flit[146]", "inj_flit[147]"
+]
+reason = "the tile writes the source, tag and destination fields of an injected flit itself"
+
+# ----------------------------------------------------------------------------
+# Tile bench
+# ----------------------------------------------------------------------------
+# Drops of flits that route back, stray completions and exact arbitration at
+# all four outputs, which the top's ports cannot reach or time exactly.
+[[extra_bench]]
+top      = "xbar_tile_tb"
+files    = ["rtl/xbar_pkg.sv",
+             "rtl/xbar_clock_gate.sv",
+             "rtl/xbar_input_buffer.sv",
+             "rtl/xbar_hash.sv",
+             "rtl/xbar_order_table.sv",
+             "rtl/xbar_inject.sv",
+             "rtl/xbar_arbiter.sv",
+             "rtl/xbar_switch.sv",
+             "rtl/xbar_mask_chain.sv",
+             "rtl/xbar_tile.sv",
+             "rtl/xbar_reset_pipe.sv",
+             "tb/xbar_tile_tb.sv"]
+plusargs = ["+test=errors", "+test=arbiter +age=3", "+test=arbiter +age=6", "+test=arbiter +age=11"]
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The top's workload, with tile 3 as the named copy. One window is judged

@@ -96,6 +96,13 @@ if {$::buffer_master eq "NULL"} {
   utl::error FLW 934 "No BUFx2 for the flavour '$flavour'"
 }
 
+# A port bit's name without its brackets, for the cells and nets made for
+# it. Written as scan_in[0]_buffered, the name is read back as a bus bit from
+# the SPEF and its parasitics are lost.
+proc plain_name {bterm} {
+  return [regsub -all {\[(\d+)\]} [$bterm getName] {_\1}]
+}
+
 proc new_buffer {name near} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $::buffer_master $name]
@@ -122,11 +129,11 @@ proc buffered_input {bterm} {
     set load [lindex $loads 0]
     if {[[[$load getInst] getMaster] getName] eq [$::buffer_master getName] \
         || [string match BUF* [[[$load getInst] getMaster] getName]]} {
-      return [net_of [[$load getInst] findITerm Y] "[$bterm getName]_buffered"]
+      return [net_of [[$load getInst] findITerm Y] "[plain_name $bterm]_buffered"]
     }
   }
-  set buffer [new_buffer "[$bterm getName]_port_buffer" [pin_centre $bterm]]
-  set inner [odb::dbNet_create $block "[$bterm getName]_buffered"]
+  set buffer [new_buffer "[plain_name $bterm]_port_buffer" [pin_centre $bterm]]
+  set inner [odb::dbNet_create $block "[plain_name $bterm]_buffered"]
   foreach load $loads {
     $load disconnect
     $load connect $inner
@@ -151,8 +158,8 @@ proc drive_output {bterm source} {
   } else {
     set old $net
     $bterm disconnect
-    set buffer [new_buffer "[$bterm getName]_port_buffer" [pin_centre $bterm]]
-    set outer [odb::dbNet_create $block "[$bterm getName]_port"]
+    set buffer [new_buffer "[plain_name $bterm]_port_buffer" [pin_centre $bterm]]
+    set outer [odb::dbNet_create $block "[plain_name $bterm]_port"]
     $bterm connect $outer
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $outer

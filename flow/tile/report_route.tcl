@@ -79,18 +79,19 @@ report_clock_skew -hold -scenes fast -digits 1 >> $::env(REPORTS_DIR)/6_route_sk
 report_clock_latency -scenes slow -digits 1 >> $::env(REPORTS_DIR)/6_route_skew.txt
 report_clock_latency -scenes fast -digits 1 >> $::env(REPORTS_DIR)/6_route_skew.txt
 
-set clock_buffers 0
-set hold_buffers 0
+# Tree cells by the names the tree builder gives them, hold cells by master
+set clock_cells 0
+set hold_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match clkbuf* $name] || [string match clkload* $name]} {
-    incr clock_buffers
-  } elseif {[string match hold* $name]} {
-    incr hold_buffers
+  if {[string match clkbuf* $name] || [string match clkload* $name] || [string match delaybuf* $name]} {
+    incr clock_cells
+  } elseif {[string match hold* [lindex [split $name /] end]] || [string match HB* [[$inst getMaster] getName]]} {
+    incr hold_cells
   }
 }
-puts $out [format "%-34s %10d" "clock buffers" $clock_buffers]
-puts $out [format "%-34s %10d" "hold buffers" $hold_buffers]
+puts $out [format "%-34s %10d" "clock tree cells" $clock_cells]
+puts $out [format "%-34s %10d" "hold cells" $hold_cells]
 
 # ----------------------------------------------------------------------------
 # Area and threshold mix
@@ -137,6 +138,9 @@ set band_high [[odb::dbIntProperty_find $block express_band_high] getValue]
 set out [open $::env(REPORTS_DIR)/6_route_wires.txt w]
 puts $out "die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]"
 puts $out "band [um [$die xMin]] [um $band_low] [um [$die xMax]] [um $band_high]"
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -145,13 +149,17 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  set layer_kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
+  set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      puts $out "$kind $layer [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]"
     }
-    set layer [[$shape getTechLayer] getName]
-    puts $out "$layer_kind $layer [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]"
   }
 }
 close $out

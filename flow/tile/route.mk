@@ -14,7 +14,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/pre_global_route.tcl
 # Fill
 # ----------------------------------------------------------------------------
 # Plain fillers only. Decap cells carry M1 shapes that can break spacing to
-# wires routed before them.
-export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+# wires routed before them. The platform appends its decaps for every other
+# threshold to the list, so it is set with override.
+override export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
                     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                     FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

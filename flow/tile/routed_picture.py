@@ -10,14 +10,15 @@
 import klayout.db as db
 import klayout.lay as lay
 
+# Drawn in this order, so the band's outline lies on top
 COLOURS = {
-    "M2": 0xc7c7c7,
-    "M3": 0x9ecae1,
-    "M4": 0x74c476,
-    "M5": 0xfd8d3c,
-    "M6": 0x9467bd,
-    "clock": 0x000000,
-    "band": 0xffd700,
+    "M2": 0xe0e0e0,
+    "M3": 0xc6dbef,
+    "M4": 0xa1d99b,
+    "M5": 0xfdae6b,
+    "M6": 0x6a51a3,
+    "clock": 0xcb181d,
+    "band": 0xd4a000,
     "die": 0x000000,
 }
 
@@ -37,7 +38,8 @@ with open(wires) as handle:
                 db.DPoint(x1, y1), db.DPoint(x0, y1), db.DPoint(x0, y0)], 0.3))
         elif words[0] == "band":
             x0, y0, x1, y1 = (float(word) for word in words[1:])
-            top.shapes(layers["band"]).insert(db.DBox(x0, y0, x1, y1))
+            top.shapes(layers["band"]).insert(db.DPath([db.DPoint(x0, y0), db.DPoint(x1, y0),
+                db.DPoint(x1, y1), db.DPoint(x0, y1), db.DPoint(x0, y0)], 0.4))
         else:
             kind, layer = words[0], words[1]
             x0, y0, x1, y1 = (float(word) for word in words[2:])
@@ -55,8 +57,7 @@ for name, layer in layers.items():
     properties.source = f"{layout.get_info(layer).layer}/0@1"
     properties.fill_color = COLOURS[name]
     properties.frame_color = COLOURS[name]
-    properties.dither_pattern = 1 if name == "band" else 0
-    properties.transparent = name == "band"
+    properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()

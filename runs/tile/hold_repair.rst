@@ -45,7 +45,7 @@ Setup WNS, SS, before repair      -31.6 ps         -31.6 ps         -14.3 ps
 Setup WNS, SS, after repair       +2.9 ps          +1.8 ps          +1.4 ps
 Hold endpoints before repair      5,136            5,136            5,223
 Hold WNS, FF, before repair       -58.0 ps         -58.0 ps         -50.9 ps
-Hold cells inserted               3,913, stopped   3,229            about 3,300
+Hold cells inserted               3,913, stopped   3,229            3,288
 Hold WNS, FF, after repair        -19.9 ps         -9.4 ps          +0.6 ps
 Area added by repair              +7.8%            +9.0%            +9.1%
 ================================  ===============  ===============  ===============

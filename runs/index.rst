@@ -1,0 +1,31 @@
+=================
+Rumonge-XBAR runs
+=================
+
+1 Run table
+===========
+
+Each run that decided something is listed below with its record. Setup is read at SS and hold at
+FF in the functional mode, in ps. Runs before the clock tree have an ideal clock and no hold
+figure. Area is the cell area without fill and taps, or the utilization where the record gives
+only that.
+
+===================== ====== ================ ========= ========= ======== ======== ===== ===========
+Run                   Level  Stage reached    Setup WNS TNS       Hold WNS Overflow DRC   Area
+===================== ====== ================ ========= ========= ======== ======== ===== ===========
+tile first_synthesis  tile   synthesis                                                    2,642 um2
+tile first_placement  tile   placement        +23.6     0                                 51.8%
+tile clock_tree 1     tile   global route     -43.4     -370      -36.1    0              about 56%
+tile clock_tree 2     tile   tree, stopped    +2.9      0         RSZ-0060                about 68%
+tile hold_repair      tile   tree             +1.8      0         -9.4                    about 69%
+tile first_route      tile   GDS              +3.4      0         +4.1     0        0     4,005 um2
+tile first_route 2    tile   GDS              +3.4      0         +4.1     0        0     4,005 um2
+top place_first       top    placement        -595.9    -73,583                           stand-in
+top place_fences      top    placement        +19.4     0                                 stand-in
+top place_tile_views  top    placement        -13.2     -119.4    +7.7                    3,437 um2
+===================== ====== ================ ========= ========= ======== ======== ===== ===========
+
+The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
+run 16. The top's first two placements used a stand-in abstract of the tile, so their figures are
+estimates. Records are in ``runs/tile/`` and ``runs/top/``, and the project's own checks are
+recorded in ``runs/own_checks.rst``.

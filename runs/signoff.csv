@@ -1,0 +1,24 @@
+name,figure,value
+tile,bench_cycles,4964
+tile,bench_express_flits_per_cycle,1
+tile,bench_hop_cycles,2
+tile,bench_inject_cycles,4
+tile,bench_throughput_end_ns,2443.19
+tile,bench_throughput_start_ns,276.556
+tile,bench_tile_flits_per_cycle,4
+tile,bench_transit_end_ns,4110.02
+tile,bench_transit_start_ns,2443.19
+tile,bench_workload_end_ns,4110.02
+tile,bench_workload_start_ns,276.556
+tile,cell_area_um2,4004.89
+tile,core_area_um2,6677.06
+tile,die_area_um2,7056.14
+tile,excepted_endpoints,0
+tile,exceptions,2
+tile,hold_slack_ns,0.004115
+tile,period_ns,0.833
+tile,power_mw,19.9645
+tile,setup_slack_ns,0.003438
+tile,synth_cells,17107
+tile,timed_endpoints,24556
+tile,wire_length_um,153312
