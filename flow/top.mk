@@ -7,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 TOP_BUILD   := build/top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/top/base
+TOP_REPORTS := $(TOP_BUILD)/reports/asap7/top/base
 TOP_KEYS    := $(TOP_BUILD)/keys
 TOP_VIEWS   ?= build/tile/views
 TOP_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/top.json)
@@ -42,7 +43,7 @@ TOP_FLOORPLAN_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc 
   flow/top/config.mk flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
   flow/top/bumps.tcl $(TOP_VIEWS)/xbar_tile.lef $(TOP_VIEWS)/xbar_tile_ss.lib
 
-TOP_PLACE_INPUTS := $(TOP_KEYS)/floorplan flow/top/place_common.tcl \
+TOP_PLACE_INPUTS := $(TOP_KEYS)/floorplan flow/top/report_place.tcl flow/top/picture.py flow/top/place_common.tcl \
   flow/top/place_plan.tcl flow/top/place_release.tcl
 
 $(TOP_KEYS)/synth: top-always
@@ -74,6 +75,9 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_KEYS)/place
 	$(TOP_ORFS) do-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	klayout -zz -r flow/top/picture.py -rd cells=$(TOP_REPORTS)/3_place_cells.txt \
+	  -rd image=$(TOP_REPORTS)/3_place.png
 	touch $@
 
 top-always:

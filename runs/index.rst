@@ -23,6 +23,7 @@ tile first_route 2    tile   GDS              +3.4      0         +4.1     0    
 top place_first       top    placement        -595.9    -73,583                           stand-in
 top place_fences      top    placement        +19.4     0                                 stand-in
 top place_tile_views  top    placement        -13.2     -119.4    +7.7                    3,437 um2
+top place_routed_tile top    placement        +64.5     0         +9.3                    3,594 um2
 ===================== ====== ================ ========= ========= ======== ======== ===== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
