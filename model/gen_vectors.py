@@ -71,13 +71,33 @@ def hash_cases(rng, sets):
             record |= (line << 32) | (slice_number << 24) | (filter_number << 16)
             record |= (OUTPUT_CODES[output] << 8) | out_tile
             cases.append(f"{record:028x}")
+
+    # With every mask all ones, lines of all zeros and all ones on every
+    # port and class reach each bit of each mask's AND.
+    full = model.MaskSet([(1 << 42) - 1] * 5, [(1 << 42) - 1] * 5, 5)
+    index = len(sets)
+    for word in full.words():
+        lines.append(f"{word:012x}")
+    for tile in range(8):
+        for port in range(2):
+            for coherent in range(2):
+                for line in (0, (1 << 42) - 1, 0x2AAAAAAAAAA, 0x15555555555):
+                    slice_number = full.slice_number(line)
+                    filter_number = full.filter_number(line)
+                    number = filter_number if coherent else slice_number
+                    output, out_tile, _ = model.inject_path(QUADRANT, tile, number, coherent)
+                    record = (index << 104) | (QUADRANT << 96) | (tile << 88) | (port << 84) | (coherent << 80)
+                    record |= (line << 32) | (slice_number << 24) | (filter_number << 16)
+                    record |= (OUTPUT_CODES[output] << 8) | out_tile
+                    cases.append(f"{record:028x}")
     return lines, cases
 
 
 # ----------------------------------------------------------------------------
-# Arbitration traces at one tile's slice output
+# Arbitration traces at one tile's slice or filter output
 # ----------------------------------------------------------------------------
 HOME_CREDITS = 8
+TRACE_TILES = [3, 2, 5, 1, 6, 2, 4]
 
 
 def credit_schedule(rng, bursts, age_limit, rate, quiet):
@@ -146,8 +166,9 @@ def arbitration_traces(rng, count):
         differ += plain != order
 
         length = max(c for c, _ in grants) + 12
-        tile = 3
-        words.append(f"{(KIND_START << 28) | (age_limit << 24) | (tile << 20) | length:08x}")
+        tile = TRACE_TILES[made % len(TRACE_TILES)]
+        filter_output = made % 2
+        words.append(f"{(KIND_START << 28) | (age_limit << 24) | (tile << 20) | (filter_output << 16) | length:08x}")
         for i, (start, flits) in sorted(bursts.items()):
             words.append(f"{(KIND_BURST << 28) | (i << 26) | (start << 16) | flits:08x}")
         for cycle in sorted(pulses):
@@ -288,6 +309,16 @@ def directed_scenarios():
     s.inject(1, depth, 60)
     s.inject(1, depth + 1, 61)
     play(s, 1, pins={2: depth + 1}, default=depth + 6)
+    scenarios.append(s)
+
+    # stray completion for the entry allocated in the same cycle: the
+    # allocation stands, so the next line gets entry 1 and the same line waits
+    s = Scenario("stray completion at allocation", 1)
+    s.inject(0, 0, 40)
+    s.inject(0, 4, 41)
+    s.inject(0, 6, 40)
+    play(s, 0, {0: 12, 1: 2, 2: 1})
+    s.complete(0, 2, 0)
     scenarios.append(s)
 
     # same line three times around other lines, with the other port on the same lines

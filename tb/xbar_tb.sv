@@ -239,6 +239,7 @@ module xbar_tb;
   bit           tag_busy [CORES][16];
   longint       tag_key [CORES][16];
   longint       cpl_sent [CORES];
+  longint       latency_limit = 0;
 
   // scoreboard
   expect_t      expect_table [int];
@@ -730,6 +731,10 @@ module xbar_tb;
     delivered++;
     home_received[h]++;
     last_latency[h] = valid_cycle - entry.inject_cycle;
+    if (latency_limit > 0 && entry.injected && last_latency[h] > latency_limit) begin
+      fail($sformatf("source %0d line %h took %0d cycles to %s, held for a line it does not share", entry.sender,
+                     flit[67:26], last_latency[h], home_name(h)));
+    end
     if (debug_on) $display("DEBUG cycle %0d arrival at %s from sender %0d latency %0d flit %h want %h at %s", cyc, home_name(h), entry.sender, last_latency[h], flit, entry.flit, home_name(entry.term));
     delivered_to[entry.sender]++;
     if (valid_cycle >= source_from && valid_cycle < source_to) source_count[entry.sender]++;
@@ -1738,6 +1743,30 @@ module xbar_tb;
       read_expect(mask_address(m, 0), set[42*m +: 32]);
       read_expect(mask_address(m, 1), {22'b0, set[42*m + 32 +: 10]}, 32'h3FF);
     end
+    // every mask word: whole patterns, then one byte at a time
+    begin
+      logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
+      logic [31:0] width;
+      logic [31:0] value;
+      for (int m = 0; m < 10; m++) begin
+        for (int high = 0; high < 2; high++) begin
+          width = high == 1 ? 32'h3FF : 32'hFFFF_FFFF;
+          foreach (patterns[p]) begin
+            write_ok(mask_address(m, high), patterns[p]);
+            read_expect(mask_address(m, high), patterns[p] & width, width);
+          end
+          write_ok(mask_address(m, high), 32'h0);
+          value = 32'h0;
+          for (int b = 0; b < 4; b++) begin
+            axi_write(mask_address(m, high), 32'hFFFF_FFFF, 4'(1 << b), response);
+            if (response !== OKAY) fail("byte write to a mask failed");
+            value[8*b +: 8] = 8'hFF;
+            read_expect(mask_address(m, high), value & width, width);
+          end
+          write_ok(mask_address(m, high), high == 1 ? {22'b0, set[42*m + 32 +: 10]} : set[42*m +: 32]);
+        end
+      end
+    end
     axi_write(mask_address(2, 0), 32'hA5C3_3C5A, 4'b0101, response);
     if (response !== OKAY) fail("strobed write failed");
     set[42*2 + 0 +: 8] = 8'h5A;
@@ -2040,7 +2069,7 @@ module xbar_tb;
     for (int q = 0; q < PARTNERS; q++) partner_skew[q] = 0;
   endtask
 
-  // Arbitration traces at one tile's slice output.
+  // Arbitration traces at one tile's slice or filter output
   task automatic run_arbiter_traces();
     int index;
     int traces;
@@ -2048,6 +2077,7 @@ module xbar_tb;
     int tile;
     int length;
     logic [3:0] age;
+    bit filter_output;
     longint base;
     int expected [$];
     mask_set_t set;
@@ -2058,6 +2088,7 @@ module xbar_tb;
       word = vec_arbiter[index];
       age = word[27:24];
       tile = int'(word[23:20]);
+      filter_output = word[16];
       length = int'(word[15:0]);
       index++;
       if (age != loaded_set[423:420]) begin
@@ -2071,10 +2102,10 @@ module xbar_tb;
       expected.delete();
       capture_input.delete();
       capture_on = 1'b1;
-      capture_home = tile;
+      capture_home = filter_output ? 8 + tile : tile;
       capture_tile = tile;
       capture_sender = -1;
-      home_manual[tile] = 1'b1;
+      home_manual[capture_home] = 1'b1;
       while (vec_arbiter[index][31:28] inside {KIND_EVENT, KIND_CREDIT, KIND_RESULT}) begin
         word = vec_arbiter[index];
         index++;
@@ -2088,7 +2119,8 @@ module xbar_tb;
             at = base + longint'(word[25:16]) - (input_index < 2 ? 3 : 5);
             for (int n = 0; n < int'(word[15:0]); n++) begin
               send_push(k, core_flit(k, solve_line({10'($urandom()), 32'($urandom())}, loaded_set,
-                                                   {2'(qid), 3'(tile)}, 1'b0), 1'b0), at, 1'b0, -1);
+                                                   {2'(qid), 3'(tile)}, filter_output), filter_output),
+                        at, 1'b0, -1);
             end
           end
           KIND_CREDIT: manual_credit_at.push_back(base + longint'(word[15:0]));
@@ -2097,7 +2129,7 @@ module xbar_tb;
       end
       while (cyc < base + length + 20) sync();
       capture_on = 1'b0;
-      home_manual[tile] = 1'b0;
+      home_manual[capture_home] = 1'b0;
       manual_credit_at.delete();
       if (capture_input != expected) begin
         fail($sformatf("arbitration trace %0d (age limit %0d): grants %p, expected %p", traces, age,
@@ -2248,6 +2280,43 @@ module xbar_tb;
     $display("INFO %0d ordering scenarios matched the model", scenarios);
   endtask
 
+  // Lines one bit apart from an outstanding line of the same source. Each
+  // mask is its pivot bit alone, so most flits stay in their own tile. The
+  // completion comes 60 cycles after arrival, so a held request shows as a
+  // latency far above any path, including a queue at a link.
+  task automatic run_neighbour_lines();
+    mask_set_t set;
+    longint at;
+    set = '0;
+    for (int m = 0; m < 10; m++) set[42*m + m] = 1'b1;
+    set[423:420] = 4'd8;
+    wait_idle(400, "before neighbour lines");
+    load(set, "pivot masks");
+    cpl_mode = CPL_FIXED;
+    cpl_latency = 60;
+    latency_limit = 48;
+    sync();
+    at = cyc + 4;
+    for (int b = 0; b < 42; b++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        for (int k = 0; k < CORES; k++) begin
+          logic [41:0] line;
+          line = {10'($urandom()), 32'($urandom())};
+          line[4:0] = {2'(qid), 3'(k / 2)};
+          line[9:5] = {2'(qid), 3'(k / 2)};
+          line[b] = variant[0];
+          send_push(k, core_flit(k, line, variant[1]), at + k % 2, 1'b0, -1);
+          line[b] = !variant[0];
+          send_push(k, core_flit(k, line, variant[1]), at + k % 2 + (variant[1] ? 1 : 4), 1'b0, -1);
+        end
+        at += 14;
+        while (send_size(0) > SEND_SLOTS - 8) sync();
+      end
+    end
+    wait_idle(2000, "neighbour lines");
+    latency_limit = 0;
+  endtask
+
   task automatic run_ordering();
     qid = 1;
     quadrant_id = 2'(qid);
@@ -2255,6 +2324,7 @@ module xbar_tb;
     load(pivot_set(50, 4'd8), "first load");
     set_all_drain(100);
     run_order_scenarios();
+    run_neighbour_lines();
 
     // shared lines from every source, with random completion latency
     sync();
