@@ -1,0 +1,86 @@
+# Rumonge-XBAR
+
+Rumonge-XBAR is the request crossbar of one quadrant of a 64-core server processor. It carries
+requests from the quadrant's 16 cores to their home LLC slice or snoop-filter bank, in this
+quadrant or across the two inter-quadrant links, as 128-bit credit-based flits. The block is a
+row of eight instances of one hardened switch tile with an AXI4-Lite register block, a mask load
+engine, two link ends and an express channel at the ends. It is built in ASAP7 with
+OpenROAD-flow-scripts at 1.2 GHz (833 ps at SS, 0.63 V, 100 C). The design is not signed off.
+
+![Top placed around the eight tiles](runs/top/placed.png)
+
+## Targets and results
+
+The table gives each target of the specification against the latest measured figure, with the
+run that made it and the commit of its inputs. Runs are listed in `runs/index.rst`.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Tile setup at SS, with 5% OCV | 0 ps | +3.4 ps (sign-off, routed) | tile `first_route`, ce157a8 |
+| Tile hold at FF | 0 ps | +4.1 ps (sign-off, routed) | tile `first_route`, ce157a8 |
+| Top setup at SS | 0 ps | +64.5 ps (placed, ideal clock) | top `place_routed_tile`, 0079b54 |
+| Top hold | 0 ps | +9.3 ps (placed, ideal clock) | top `place_routed_tile`, 0079b54 |
+| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | tile 0.42% at 1 x, throughput window; top not measured | tile `first_route`, ce157a8 |
+| SLVT share of cells | 28% | 21.4% (tile before detailed route, top placed) | `make check-slvt`, 3479b25 |
+| Through hop | 3 cycles | 2 | bench `+test=latency`, cc06ccb |
+| Core injection to tile output | 4 cycles | 4 | bench `+test=latency`, cc06ccb |
+| Tile flits per cycle | 3.99 | 4.00 | bench `+test=workload`, cc06ccb |
+| Tile cells (planned 27,000) | 54,000 | 22,349 routed, 17,107 synthesized | tile `first_route`, ce157a8 |
+| Tile utilization | 52% | 51.5% at the floorplan, 60.4% routed | tile `first_route`, ce157a8 |
+| Top cells of its own (planned 15,000) | 30,000 | 27,267 placed, with 1,596 express repeaters | top `place_routed_tile`, 0079b54 |
+
+## Status
+
+Both levels are placed at full size, and the tile is routed to GDS. The tile's whole sign-off run
+passed every layout, timing, DRC, LVS, power and IR check. The top has no scan chains of its own,
+clock tree, routing or GDS yet, so its whole run fails on the missing database. Each miss stands
+in `signoff/pending` with its figure, and the design is not signed off.
+
+## Known weaknesses
+
+These were found by runs or by reading, and stay open:
+
+- Two mutants of the top survive the bench: a comparator bit of one ordering-table entry (a
+  request held for a line one bit away from entry 11's), and bit 1 of a wait counter at tile 2's
+  filter output. Both need longer directed runs. A third, in the load engine's step counter,
+  changes no output that was found.
+- An error event that meets a write of 1 to `ERROR` in the same cycle is not tested at the top.
+- The tiles' drop of a flit that routes back cannot be reached from the top's ports and is tested
+  only by the tile's own bench.
+- The inject buffers' clock-gate enables keep only a few ps of setup at SS after the flow swaps
+  the gates to SLVT. An enable from the registered write pointer alone would give margin back.
+- The tile's hold at FF is +4.1 ps against the 8 ps margin asked of repair, and flat timing at
+  the top can read 4 to 6 ps worse inside a block.
+
+## Building
+
+The project needs the installed tools: the `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys, Verilator, Icarus Verilog and
+KLayout. `make model` also needs rumur (Debian package `rumur`).
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | the test command: installs what CI needs and runs `make ci` |
+| `make ci` | function checks with mutants at both levels, the tile through placement with its floorplan check, and the early sign-off of both levels |
+| `make bench` | every bench run on the RTL with Verilator |
+| `make model` | the ordering protocol models (outside CI) |
+| `make tile-place`, `make top-place` | each level through placement |
+| `make tile-route` | the tile through routing and GDS |
+| `make check-own` | the project's own checks (reset X, scan shift, SLVT, level figures, summed IR) |
+
+`build/` is made by the flow and is not part of the repository.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the tile and the top |
+| `tb/` | self-checking testbench and its vectors |
+| `model/` | Python reference model and Murphi ordering models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS configurations and Tcl hooks by level |
+| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `scripts/` | the project's own checks |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | run table and records |
+| `tests/cases/` | test inputs written by the project |
