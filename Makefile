@@ -35,10 +35,10 @@ CI_OUT := build/ci
 ci: ci-top-function ci-tile-function ci-tile ci-top
 
 ci-top-function:
-	signoff run signoff/top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function
+	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function
 
 ci-tile-function:
-	signoff run signoff/tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/tile-function
+	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile-function
 
 ci-tile: tile-place tile-check tile-early
 

@@ -364,6 +364,26 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[dict keys $supply_layers] eq "M6"}] "supply pins on [dict keys $supply_layers]"
 
+# Every cell's supply pins on a supply net of their own kind. Cells that
+# placement added are joined only by the flow's later global_connect, so the
+# database's own connection rules are applied first and judged with it.
+global_connect
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {![llength $unconnected]}] \
+  "every cell supply pin on its supply net ([llength $unconnected] not: [lrange $unconnected 0 4])"
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
