@@ -143,7 +143,7 @@ They are these.
      - Each receiver starts its initial credits ``CREDIT_START_DELAY`` = 16 cycles after its own
        reset ends, and the release skew between the block and its partners is at most 8 cycles,
        as stated in the Rumonge-XBAR interface specification (section 5.1).
-     - ``+test=reset_skew``
+     - ``+test=skew``
    * - S2
      - A core reset activates masks that software has written but not loaded. An AXI reset
        followed by a core reset replaces the active set with the reset values.

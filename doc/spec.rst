@@ -891,13 +891,23 @@ run covers.
      - Register map, strobes, SLVERR, a read and a write of one register in one cycle, and held
        responses.
      - register block
-   * - ``+test=errors``
-     - Stray completions, and flits routed back in a tile or behind a link end. Sticky bits must
-       be set within 24 cycles and cleared by writing 1.
+   * - ``+test=stray``
+     - Stray completions, including one for the entry allocated in the same cycle, and flits
+       whose target lies behind a link end. Sticky bits must be set within 24 cycles and
+       cleared by writing 1.
      - error collection
-   * - ``+test=reset_skew``
+   * - ``+test=skew``
      - Partners released up to 8 cycles before and after the block, with all credits counted.
      - S1
+   * - ``+test=vectors``
+     - The reference model's vectors: hash and route for four mask sets on all 16 core ports,
+       and exact grant sequences of the arbiters at several outputs and tiles.
+     - hash, arbitration
+
+The tile also has a bench of its own, run as an extra bench of the tile's sign-off. It drives
+flits that route back on the west and east inputs, stray completions and cycle-exact arbitration
+with several age limits on every output, since the tile's drop of a routed-back flit cannot be
+reached from the top's ports.
 
 13.3 Project checks
 -------------------

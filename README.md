@@ -60,8 +60,8 @@ KLayout. `make model` also needs rumur (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: installs what CI needs and runs `make ci` |
-| `make ci` | function checks with mutants at both levels, the tile through placement with its floorplan check, and the early sign-off of both levels |
+| `.ci/run` | installs what CI needs and runs the test command, `make -j4 --output-sync=target ci` |
+| `make ci` | function checks with coverage and mutants at both levels, the tile through placement with its floorplan check, and the early sign-off of both levels |
 | `make bench` | every bench run on the RTL with Verilator |
 | `make model` | the ordering protocol models (outside CI) |
 | `make tile-place`, `make top-place` | each level through placement |
