@@ -20,6 +20,7 @@ tile clock_tree 2     tile   tree, stopped    +2.9      0         RSZ-0060      
 tile hold_repair      tile   tree             +1.8      0         -9.4                    about 69%
 tile first_route      tile   GDS              +3.4      0         +4.1     0        0     4,005 um2
 tile first_route 2    tile   GDS              +3.4      0         +4.1     0        0     4,005 um2
+tile signoff_pass     tile   sign-off         +3.4      0         +4.1     0        0     4,005 um2
 top place_first       top    placement        -595.9    -73,583                           stand-in
 top place_fences      top    placement        +19.4     0                                 stand-in
 top place_tile_views  top    placement        -13.2     -119.4    +7.7                    3,437 um2

@@ -32,7 +32,8 @@ run that made it and the commit of its inputs. Runs are listed in `runs/index.rs
 ## Status
 
 Both levels are placed at full size, and the tile is routed to GDS. The tile's whole sign-off run
-passed every layout, timing, DRC, LVS, power and IR check. The top has no scan chains of its own,
+gave SIGNOFF PASS (`runs/tile/signoff_pass.rst`), with its IR judged on the throughput window
+only. The top has no scan chains of its own,
 clock tree, routing or GDS yet, so its whole run fails on the missing database. Each miss stands
 in `signoff/pending` with its figure, and the design is not signed off.
 
