@@ -18,6 +18,7 @@ help:
 	@echo "make tile-place     tile through global placement"
 	@echo "make top-place      top through global placement"
 	@echo "make ci             the checks that CI runs"
+	@echo "make signoff        both levels to GDS, their sign-off runs and the own checks"
 
 include model/murphi.mk
 include tb/bench.mk
@@ -43,3 +44,19 @@ ci-tile-function:
 ci-tile: tile-place tile-check tile-early
 
 ci-top: top-early
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+# Each level is built to GDS and judged whole, then each power window gets
+# its own power and IR run, and the project's checks read what the runs
+# wrote. Each stage reruns only when its inputs' content changed.
+.PHONY: signoff signoff-windows
+
+signoff-windows: tile-signoff-transit top-signoff-transit
+
+signoff: tile-signoff top-signoff
+	$(MAKE) --no-print-directory signoff-windows
+	$(MAKE) --no-print-directory -k check-own \
+	  CHECK_IR_TILE_REPORTS="build/signoff/tile/report.json build/signoff/tile-transit/report.json" \
+	  CHECK_IR_TOP_REPORTS="build/signoff/top/report.json build/signoff/top-transit/report.json"

@@ -33,7 +33,7 @@ TILE_INPUTS_place     := flow/common/scan_stitch.tcl \
 TILE_INPUTS_cts       := flow/tile/cts.mk flow/tile/pre_cts.tcl \
                          flow/tile/post_cts.tcl
 TILE_INPUTS_route     := flow/tile/route.mk flow/tile/pre_global_route.tcl
-TILE_INPUTS_final     := flow/tile/report_route.tcl flow/tile/routed_picture.py
+TILE_INPUTS_final     := flow/tile/report_route.tcl flow/common/picture.py
 TILE_INPUTS_abstract  := flow/tile/abstract.tcl
 
 # A stage's checksum file is rewritten only when the content of its inputs
@@ -91,8 +91,8 @@ $(TILE_BUILD)/final.stamp: $(TILE_BUILD)/route.stamp $(TILE_BUILD)/final.sum
 	$(TILE_ORFS) do-finish
 	$(TILE_ORFS) do-gds
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/tile/report_route.tcl) RUN_LOG_NAME_STEM=6_report_route
-	klayout -zz -r flow/tile/routed_picture.py -rd wires=$(abspath $(TILE_REPORTS))/6_route_wires.txt \
-	  -rd image=$(abspath $(TILE_REPORTS))/routed.png
+	klayout -zz -r flow/common/picture.py -rd shapes=$(abspath $(TILE_REPORTS))/6_route_wires.txt \
+	  -rd image=$(abspath $(TILE_REPORTS))/routed.png -rd size=1000x520
 	touch $@
 
 # Views from the routed tile. Each timing view comes from a session with one
@@ -111,6 +111,17 @@ $(TILE_BUILD)/abstract.stamp: $(TILE_BUILD)/final.stamp $(TILE_BUILD)/abstract.s
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/xbar_tile.spef
 	cp $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS)/xbar_tile.sdc
 	touch $@
+
+# Early views from the built tree, for trying the top's later stages while
+# the tile routes. The top's sign-off never reads them.
+TILE_EARLY_VIEWS := $(TILE_BUILD)/views-early
+.PHONY: tile-abstract-early
+tile-abstract-early: $(TILE_BUILD)/cts.stamp
+	mkdir -p $(TILE_EARLY_VIEWS)
+	for corner in WC:ss BC:ff; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_early_$${corner#*:} \
+	    CORNERS= CORNER=$${corner%:*} VIEW_NAME=$${corner#*:} VIEW_STAGE=4_cts VIEW_DIR=$(abspath $(TILE_EARLY_VIEWS)); \
+	done
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -131,4 +142,9 @@ tile-early: $(TILE_BUILD)/place.stamp
 
 # The whole sign-off run on the routed tile takes minutes.
 tile-signoff: $(TILE_BUILD)/abstract.stamp
-	signoff run signoff/tile.toml --out build/signoff-tile
+	signoff run signoff/tile.toml --out build/signoff/tile
+
+# Power and IR on the transit window of the same workload
+.PHONY: tile-signoff-transit
+tile-signoff-transit: $(TILE_BUILD)/abstract.stamp
+	signoff run signoff/tile.toml -D window=transit --only power,ir --out build/signoff/tile-transit

@@ -41,10 +41,18 @@ TOP_SYNTH_INPUTS := $(TOP_SOURCES) designs/top.json constraints/top_func.sdc flo
 
 TOP_FLOORPLAN_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
   flow/top/config.mk flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
-  flow/top/bumps.tcl $(TOP_VIEWS)/xbar_tile.lef $(TOP_VIEWS)/xbar_tile_ss.lib
+  flow/top/bumps.tcl flow/common/scan_swap.tcl constraints/top_flow.sdc \
+  $(TOP_VIEWS)/xbar_tile.lef $(TOP_VIEWS)/xbar_tile_ss.lib $(TOP_VIEWS)/xbar_tile_ff.lib
 
-TOP_PLACE_INPUTS := $(TOP_KEYS)/floorplan flow/top/report_place.tcl flow/top/picture.py flow/top/place_common.tcl \
-  flow/top/place_plan.tcl flow/top/place_release.tcl
+TOP_PLACE_INPUTS := $(TOP_KEYS)/floorplan flow/top/report_place.tcl flow/common/picture.py flow/top/place_common.tcl \
+  flow/top/place_plan.tcl flow/top/place_release.tcl flow/common/scan_stitch.tcl
+
+TOP_CTS_INPUTS   := $(TOP_KEYS)/place flow/top/pre_cts.tcl flow/top/post_cts.tcl
+TOP_GRT_INPUTS   := $(TOP_KEYS)/cts flow/top/pre_global_route.tcl
+TOP_ROUTE_INPUTS := $(TOP_KEYS)/grt
+TOP_FINAL_INPUTS := $(TOP_KEYS)/route flow/top/report_route.tcl flow/common/picture.py \
+  $(TOP_VIEWS)/xbar_tile.gds
+TOP_VIEW_INPUTS  := $(TOP_KEYS)/final flow/top/views.tcl
 
 $(TOP_KEYS)/synth: top-always
 	$(call top-key,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
@@ -55,29 +63,96 @@ $(TOP_KEYS)/floorplan: top-always | $(TOP_RESULTS)/1_2_yosys.v
 $(TOP_KEYS)/place: top-always | $(TOP_RESULTS)/2_floorplan.odb
 	$(call top-key,$(TOP_PLACE_INPUTS),$(TOP_DONT_USE))
 
+$(TOP_KEYS)/cts: top-always | $(TOP_RESULTS)/3_place.odb
+	$(call top-key,$(TOP_CTS_INPUTS),)
+
+$(TOP_KEYS)/grt: top-always | $(TOP_RESULTS)/4_cts.odb
+	$(call top-key,$(TOP_GRT_INPUTS),)
+
+$(TOP_KEYS)/route: top-always | $(TOP_RESULTS)/5_1_grt.odb
+	$(call top-key,$(TOP_ROUTE_INPUTS),)
+
+$(TOP_KEYS)/final: top-always | $(TOP_RESULTS)/5_route.odb
+	$(call top-key,$(TOP_FINAL_INPUTS),)
+
+$(TOP_KEYS)/views: top-always | $(TOP_RESULTS)/6_final.odb
+	$(call top-key,$(TOP_VIEW_INPUTS),)
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-place top-early top-always
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views \
+        top-early top-signoff top-always
 
 top-synth: $(TOP_RESULTS)/1_2_yosys.v
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-views: $(TOP_KEYS)/views.done
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_KEYS)/synth
 	$(TOP_ORFS) ADDITIONAL_LIBS= do-yosys-canonicalize do-yosys
 	touch $@
 
 # The netlist meets the tile's abstract here, so synthesis runs without it.
+# The bump feed points that sign-off reads are committed. A floorplan that
+# moves them stops here until the copy is brought up to date.
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan
 	$(TOP_ORFS) do-1_synth do-floorplan
+	diff $(TOP_REPORTS)/bump_sources.toml signoff/top_bumps.toml \
+	  || { rm -f $@; echo "bump sources differ from signoff/top_bumps.toml"; exit 1; }
 	touch $@
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_KEYS)/place
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
-	klayout -zz -r flow/top/picture.py -rd cells=$(TOP_REPORTS)/3_place_cells.txt \
-	  -rd image=$(TOP_REPORTS)/3_place.png
+	klayout -zz -r flow/common/picture.py -rd shapes=$(TOP_REPORTS)/3_place_cells.txt \
+	  -rd image=$(TOP_REPORTS)/3_place.png -rd size=2000x150
+	touch $@
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts
+	$(TOP_ORFS) do-cts
+	touch $@
+
+# Global route alone first, so that overflow and timing are judged before
+# the detailed route starts.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/grt
+	$(TOP_ORFS) do-5_1_grt
+	touch $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, extraction and the GDS with the tile's merged in, then the
+# top's own reports and picture
+$(TOP_RESULTS)/6_final.odb: $(TOP_KEYS)/final
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_route.tcl RUN_LOG_NAME_STEM=6_report_route
+	klayout -zz -r flow/common/picture.py -rd shapes=$(TOP_REPORTS)/6_route_wires.txt \
+	  -rd image=$(TOP_REPORTS)/routed.png -rd size=2000x150
+	touch $@
+
+# Hand-off views of the top, each timing view from a session with one
+# corner loaded
+TOP_HANDOFF := $(TOP_BUILD)/views
+$(TOP_KEYS)/views.done: $(TOP_KEYS)/views
+	mkdir -p $(TOP_HANDOFF)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_ss CORNERS= CORNER=WC \
+	  ADDITIONAL_LIBS=$(CURDIR)/$(TOP_VIEWS)/xbar_tile_ss.lib VIEW_NAME=ss VIEW_DIR=$(CURDIR)/$(TOP_HANDOFF)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_tt CORNERS= CORNER=TC \
+	  ADDITIONAL_LIBS=$(CURDIR)/$(TOP_VIEWS)/xbar_tile_tt.lib VIEW_NAME=tt VIEW_DIR=$(CURDIR)/$(TOP_HANDOFF)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_ff CORNERS= CORNER=BC \
+	  ADDITIONAL_LIBS=$(CURDIR)/$(TOP_VIEWS)/xbar_tile_ff.lib VIEW_NAME=ff VIEW_DIR=$(CURDIR)/$(TOP_HANDOFF)
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/xbar_top.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/xbar_top.gds
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/xbar_top.spef
+	cp constraints/top_func.sdc $(TOP_HANDOFF)/xbar_top_func.sdc
+	cp constraints/top_shift.sdc $(TOP_HANDOFF)/xbar_top_shift.sdc
 	touch $@
 
 top-always:
@@ -90,3 +165,11 @@ top-always:
 top-early: $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out build/signoff-early-top
+
+# The whole run on the routed top, which reads the tile's own run for levels
+top-signoff: top-views tile-signoff
+	signoff run signoff/top.toml --out build/signoff/top
+
+.PHONY: top-signoff-transit
+top-signoff-transit: top-views
+	signoff run signoff/top.toml -D window=transit --only power,ir --out build/signoff/top-transit

@@ -13,9 +13,9 @@ CHECK_FOUND      = $(wildcard $(foreach stage,$(CHECK_STAGES),build/$(1)/results
 CHECK_NEWEST     = $(if $(call CHECK_FOUND,$(1)),$(firstword $(shell ls -t $(call CHECK_FOUND,$(1)))))
 
 .PHONY: check-own check-reset-x check-scan check-scan-tile check-scan-top check-slvt \
-        check-levels check-levels-tile check-levels-top check-ir
+        check-levels check-levels-tile check-levels-top check-ir check-flat
 
-check-own: check-reset-x check-scan check-slvt check-levels check-ir
+check-own: check-reset-x check-scan check-slvt check-levels check-ir check-flat
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation of the RTL
@@ -108,3 +108,24 @@ check-ir:
 	CHECK_IR_TILE_REPORTS="$(CHECK_IR_TILE_REPORTS)" CHECK_IR_TOP_REPORTS="$(CHECK_IR_TOP_REPORTS)" \
 	CHECK_IR_TILE_ODB=$(CHECK_IR_TILE_ODB) \
 	  $(CHECK_OPENROAD) scripts/ir_sum.tcl | tee $(CHECK_OUT)/ir_sum.log
+
+# ----------------------------------------------------------------------------
+# Flat timing of tile and top
+# ----------------------------------------------------------------------------
+# Reads the netlists and parasitics that the two sign-off runs wrote.
+CHECK_FLAT_TILE ?= build/signoff/tile
+CHECK_FLAT_TOP  ?= build/signoff/top
+
+check-flat:
+	mkdir -p $(CHECK_OUT)/flat
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    CHECK_FLAT_TILE=$(CHECK_FLAT_TILE) CHECK_FLAT_TOP=$(CHECK_FLAT_TOP) CHECK_CORNER=$$corner \
+	    CHECK_MODE=$$mode CHECK_OUT=$(CHECK_OUT)/flat \
+	      sta -no_splash -exit -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
+	      | tee $(CHECK_OUT)/flat/$${mode}_$$corner.log | grep '^FLAT TIMING' || status=1; \
+	    grep -q '^FLAT TIMING PASS' $(CHECK_OUT)/flat/$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status

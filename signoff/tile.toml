@@ -6,6 +6,10 @@
 include = "signoff/tile.limits.toml"
 design  = "designs/tile.json"
 
+# power window: throughput or transit
+[vars]
+window = "throughput"
+
 # The routed run of flow/tile.mk
 [files]
 synth = "build/tile/results/asap7/tile/base/1_2_yosys.v"
@@ -117,14 +121,14 @@ plusargs = ["+test=errors", "+test=arbiter +age=3", "+test=arbiter +age=6", "+te
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The top's workload, with tile 3 as the named copy. One window is judged
-# here, the throughput phase, in which every tile moves four flits a cycle.
-# The transit phase still needs its own run.
+# The top's workload, with tile 3 as the named copy. The whole run judges
+# the throughput phase, in which every tile moves four flits a cycle, and
+# a run with -D window=transit judges the transit phase.
 [power]
 mode     = "func"
 workload = "+test=workload"
-from_ns  = "throughput_start_ns"
-to_ns    = "throughput_end_ns"
+from_ns  = "${window}_start_ns"
+to_ns    = "${window}_end_ns"
 
 # ----------------------------------------------------------------------------
 # Scan

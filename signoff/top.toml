@@ -3,7 +3,7 @@
 # Quadrant top sign-off configuration
 # ============================================================================
 
-include  = "signoff/top.limits.toml"
+include  = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
 design   = "designs/top.json"
 patience = 4
 
@@ -20,6 +20,7 @@ reason = "strap of the quadrant's number, static while the core domain is out of
 # the tile's abstract, as written by flow/tile.mk
 [vars]
 tile_views = "build/tile/views"
+window     = "throughput"
 
 # The routed run of flow/top.mk
 [files]
@@ -44,7 +45,7 @@ sdc  = ["constraints/top_shift.sdc"]
 [[macro]]
 name = "xbar_tile"
 lef  = "$tile_views/xbar_tile.lef"
-gds  = "build/tile/results/asap7/tile/base/6_final.gds"
+gds  = "$tile_views/xbar_tile.gds"
 lib  = { slow = "$tile_views/xbar_tile_ss.lib", typical = "$tile_views/xbar_tile_tt.lib", fast = "$tile_views/xbar_tile_ff.lib" }
 
 # ----------------------------------------------------------------------------
@@ -102,3 +103,25 @@ name      = ["scan_in", "scan_out"]
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The bench's workload. The whole run judges the throughput phase, in which
+# every tile moves four flits a cycle, and a run with -D window=transit
+# judges the transit phase. Each tile copy adds its own run's power, and the
+# bumps feed the grid at the M9 straps under them (signoff/top_bumps.toml).
+[power]
+mode     = "func"
+workload = "+test=workload"
+from_ns  = "${window}_start_ns"
+to_ns    = "${window}_end_ns"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's flops are swapped to scan flops after the floorplan and stitched into chains 32 to 35 after global placement; those scan_out bits are tied low in the RTL"

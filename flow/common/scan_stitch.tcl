@@ -4,13 +4,10 @@
 # ============================================================================
 
 # Runs after global placement. Chain k runs from scan_in[k] to scan_out[k].
-# The first half of the chains takes the flops of the north half of the
-# block and the rest the south half, each split west to east by count, in
-# the order of the chains' input pins. Inside its share a chain runs in
-# strips square to its edge, out from the edge and back, so it ends beside
-# its output pin. SDFH has only QN, so every flop inverts the shifted bit.
-# The order, length and inversion parity of each chain go to
-# REPORTS_DIR/scan_chains.txt for the shift simulation.
+# Chains whose input already reaches a hardened block are left to it. Each
+# chain holds the flops of one clock, and SDFH has only QN, so every flop
+# inverts the shifted bit. The order, length and inversion parity of each
+# chain go to REPORTS_DIR/scan_chains.txt for the shift simulation.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -179,85 +176,200 @@ proc drive_output {bterm source} {
 # ----------------------------------------------------------------------------
 set inputs  [port_bits scan_in]
 set outputs [port_bits scan_out]
-set chains  [llength $inputs]
-if {$chains == 0 || $chains != [llength $outputs]} {
+if {[llength $inputs] == 0 || [llength $inputs] != [llength $outputs]} {
   utl::error FLW 930 "scan_in and scan_out ports do not pair up"
 }
 
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [concat [list $inst] [centre $inst]]
+# A chain whose input already reaches a hardened block, directly or through
+# the buffers that timing-driven placement may have put on the port, is that
+# block's.
+proc reaches_block {net depth} {
+  if {$net eq "NULL" || $depth > 8} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 1
+    }
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+        && [reaches_block [[$inst findITerm Y] getNet] [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set free_chains {}
+for {set chain 0} {$chain < [llength $inputs]} {incr chain} {
+  if {![reaches_block [[lindex $inputs $chain] getNet] 0]} {
+    lappend free_chains $chain
   }
 }
-if {![llength $flops]} {
+if {![llength $free_chains]} {
+  utl::error FLW 935 "Every scan chain is taken by a hardened block"
+}
+
+# Flops by clock port
+set flops_of {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend flops_of [clock_root $inst] [concat [list $inst] [centre $inst]]
+  }
+}
+if {![dict size $flops_of]} {
   utl::error FLW 931 "No scan flops to stitch"
+}
+if {[dict exists $flops_of ""]} {
+  utl::error FLW 936 "[llength [dict get $flops_of {}]] scan flops reach no clock port"
+}
+
+# Chains go to the clocks in proportion to their flops, at least one each,
+# the largest clock taking the lowest chain numbers.
+set by_size [lsort -integer -decreasing -index 1 \
+  [lmap clock [dict keys $flops_of] {list $clock [llength [dict get $flops_of $clock]]}]]
+if {[llength $by_size] > [llength $free_chains]} {
+  utl::error FLW 937 "[llength $by_size] clocks for [llength $free_chains] free chains"
+}
+set total [tcl::mathop::+ {*}[lmap entry $by_size {lindex $entry 1}]]
+set shares {}
+foreach entry $by_size {
+  lassign $entry clock count
+  dict set shares $clock [expr {max(1, round(double([llength $free_chains]) * $count / $total))}]
+}
+set largest [lindex $by_size 0 0]
+dict incr shares $largest [expr {[llength $free_chains] - [tcl::mathop::+ {*}[dict values $shares]]}]
+if {[dict get $shares $largest] < 1} {
+  utl::error FLW 938 "No chain left for $largest"
+}
+set chains_of {}
+set next 0
+foreach entry $by_size {
+  set clock [lindex $entry 0]
+  dict set chains_of $clock [lrange $free_chains $next [expr {$next + [dict get $shares $clock] - 1}]]
+  incr next [dict get $shares $clock]
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+# Flops of a share in strips square to an edge, taken from the west or east
+# end and alternately out from the edge and back
+set strip_width [ord::microns_to_dbu 4.0]
+
+proc strip_order {part edge eastward strips} {
+  set low  [lindex $part 0 1]
+  set high [lindex $part end 1]
+  set step [expr {double($high - $low + 1) / $strips}]
+  set buckets {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    dict set buckets $strip {}
+  }
+  foreach flop $part {
+    set strip [expr {min($strips - 1, int(([lindex $flop 1] - $low) / $step))}]
+    dict lappend buckets $strip $flop
+  }
+  set sequence [expr {$eastward ? [lsort -integer [dict keys $buckets]] \
+    : [lsort -integer -decreasing [dict keys $buckets]]}]
+  set order {}
+  set outward 1
+  foreach strip $sequence {
+    set away [expr {($edge eq "north") == $outward ? "-decreasing" : "-increasing"}]
+    foreach flop [lsort -integer $away -index 2 [dict get $buckets $strip]] {
+      lappend order [lindex $flop 0]
+    }
+    set outward [expr {!$outward}]
+  }
+  return $order
 }
 
 set die [$block getDieArea]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
-set north {}
-set south {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  lassign [pin_centre [lindex $inputs $chain]] x y
-  if {$y > $middle} {
-    lappend north [list $chain $x]
-  } else {
-    lappend south [list $chain $x]
-  }
-}
-
-set by_height [lsort -integer -decreasing -index 2 $flops]
-set north_count [expr {[llength $flops] * [llength $north] / $chains}]
-set halves [list \
-  north [lrange $by_height 0 [expr {$north_count - 1}]] $north \
-  south [lrange $by_height $north_count end] $south]
-
-set strip_width [ord::microns_to_dbu 4.0]
-set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-puts $report [format "%-6s %-6s %7s %9s" chain clock length inversion]
 set orders {}
 
-foreach {edge members edge_chains} $halves {
-  set edge_chains [lsort -real -index 1 $edge_chains]
-  set by_x [lsort -integer -index 1 $members]
-  set count [llength $edge_chains]
+dict for {clock group_chains} $chains_of {
+  set group [dict get $flops_of $clock]
+
+  # Chains that start and end on the same edge
+  set north {}
+  set south {}
+  set crossing {}
+  foreach chain $group_chains {
+    lassign [pin_centre [lindex $inputs $chain]] input_x input_y
+    set output_y [lindex [pin_centre [lindex $outputs $chain]] 1]
+    if {($input_y > $middle) != ($output_y > $middle)} {
+      lappend crossing $chain
+    } elseif {$input_y > $middle} {
+      lappend north [list $chain $input_x]
+    } else {
+      lappend south [list $chain $input_x]
+    }
+  }
+
+  # The first half of the chains takes the flops of the north half of the
+  # block and the rest the south half, each split west to east by count, in
+  # the order of the chains' input pins. Inside its share a chain runs in
+  # strips square to its edge, out from the edge and back, so it ends beside
+  # its output pin.
+  if {![llength $crossing]} {
+    set by_height [lsort -integer -decreasing -index 2 $group]
+    set north_count [expr {[llength $group] * [llength $north] / [llength $group_chains]}]
+    set halves [list \
+      north [lrange $by_height 0 [expr {$north_count - 1}]] $north \
+      south [lrange $by_height $north_count end] $south]
+    foreach {edge members edge_chains} $halves {
+      set edge_chains [lsort -real -index 1 $edge_chains]
+      set by_x [lsort -integer -index 1 $members]
+      set count [llength $edge_chains]
+      for {set share 0} {$share < $count} {incr share} {
+        set chain [lindex $edge_chains $share 0]
+        set part [lrange $by_x \
+          [expr {[llength $by_x] * $share / $count}] \
+          [expr {[llength $by_x] * ($share + 1) / $count - 1}]]
+        set low  [lindex $part 0 1]
+        set high [lindex $part end 1]
+        set strips [expr {max(2, 2 * round(($high - $low) / (2.0 * $strip_width)))}]
+        set input_x  [lindex [pin_centre [lindex $inputs $chain]] 0]
+        set output_x [lindex [pin_centre [lindex $outputs $chain]] 0]
+        dict set orders $chain [strip_order $part $edge [expr {$input_x <= $output_x}] $strips]
+      }
+    }
+    continue
+  }
+
+  # Chains that enter on the north edge and leave on the south take shares
+  # west to east in chain order. Each runs away from its pins through the
+  # north half of its share and comes back through the south half.
+  if {[llength $crossing] != [llength $group_chains]} {
+    utl::error FLW 939 "Chains on $clock mix edge-to-edge pins ($crossing) and same-edge pins\
+      ([lmap entry [concat $north $south] {lindex $entry 0}]), die middle at $middle"
+  }
+  set by_x [lsort -integer -index 1 $group]
+  set count [llength $crossing]
   for {set share 0} {$share < $count} {incr share} {
-    set chain [lindex $edge_chains $share 0]
+    set chain [lindex $crossing $share]
     set part [lrange $by_x \
       [expr {[llength $by_x] * $share / $count}] \
       [expr {[llength $by_x] * ($share + 1) / $count - 1}]]
-
-    # Strips square to the edge, an even number so the chain comes back
-    set low  [lindex $part 0 1]
-    set high [lindex $part end 1]
-    set strips [expr {max(2, 2 * round(($high - $low) / (2.0 * $strip_width)))}]
-    set step [expr {double($high - $low + 1) / $strips}]
-    set buckets {}
-    for {set strip 0} {$strip < $strips} {incr strip} {
-      dict set buckets $strip {}
-    }
-    foreach flop $part {
-      set strip [expr {min($strips - 1, int(([lindex $flop 1] - $low) / $step))}]
-      dict lappend buckets $strip $flop
-    }
-
-    set input_x  [lindex [pin_centre [lindex $inputs $chain]] 0]
-    set output_x [lindex [pin_centre [lindex $outputs $chain]] 0]
-    set sequence [expr {$input_x <= $output_x ? [lsort -integer [dict keys $buckets]] \
-      : [lsort -integer -decreasing [dict keys $buckets]]}]
+    set by_height [lsort -integer -decreasing -index 2 $part]
+    set half [expr {[llength $part] / 2}]
+    set upper [lsort -integer -index 1 [lrange $by_height 0 [expr {$half - 1}]]]
+    set lower [lsort -integer -index 1 [lrange $by_height $half end]]
+    set input_x [lindex [pin_centre [lindex $inputs $chain]] 0]
+    set eastward [expr {2 * $input_x <= [lindex $part 0 1] + [lindex $part end 1]}]
     set order {}
-    set outward 1
-    foreach strip $sequence {
-      set away [expr {($edge eq "north") == $outward ? "-decreasing" : "-increasing"}]
-      foreach flop [lsort -integer $away -index 2 [dict get $buckets $strip]] {
-        lappend order [lindex $flop 0]
-      }
-      set outward [expr {!$outward}]
+    foreach {edge members away} [list north $upper $eastward south $lower [expr {!$eastward}]] {
+      set low  [lindex $members 0 1]
+      set high [lindex $members end 1]
+      set strips [expr {max(1, round(($high - $low) / double($strip_width)))}]
+      lappend order {*}[strip_order $members $edge $away $strips]
     }
     dict set orders $chain $order
   }
 }
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report [format "%-6s %-6s %7s %9s" chain clock length inversion]
 
 # ----------------------------------------------------------------------------
 # Connections

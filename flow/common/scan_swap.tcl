@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 set left {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match SDFH* [$master getName]] \
+  if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] \
       && ![string match ICG* [$master getName]]} {
     lappend left "[$inst getName] ([$master getName])"
   }

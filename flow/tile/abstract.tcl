@@ -28,8 +28,15 @@ foreach line $lines {
 }
 close $handle
 
-load_design 6_final.odb 6_view.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The early views come from the built tree with placement parasitics, so
+# that the top can be placed and its tree tried before the tile is routed.
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+load_design $stage.odb 6_view.sdc
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

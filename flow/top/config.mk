@@ -14,7 +14,12 @@ export DESIGN_NICKNAME = top
 # ----------------------------------------------------------------------------
 TOP_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_ROOT)/designs/top.json)
 export VERILOG_FILES   ?= $(addprefix $(TOP_ROOT)/,$(TOP_SOURCES))
-export SDC_FILE         = $(TOP_ROOT)/constraints/top_func.sdc
+# The flow reads the functional constraints with scan_en left free. Hooks
+# read the file again under TOP_SDC, since the flow unsets SDC_FILE after
+# placement.
+export TOP_FUNC_SDC     = $(TOP_ROOT)/constraints/top_func.sdc
+export SDC_FILE         = $(TOP_ROOT)/constraints/top_flow.sdc
+export TOP_SDC          = $(SDC_FILE)
 
 # The tile is hardened on its own and enters here as a macro. Synthesis
 # takes it as a black box by name, so the netlist needs no tile views; the
@@ -24,6 +29,15 @@ export SYNTH_BLACKBOXES = xbar_tile
 export SYNTH_CANONICALIZE_TCL = $(TOP_ROOT)/flow/top/synth_blackbox.tcl
 export ADDITIONAL_LEFS  = $(TOP_TILE_VIEWS)/xbar_tile.lef
 export ADDITIONAL_LIBS  = $(wildcard $(TOP_TILE_VIEWS)/xbar_tile_ss.lib)
+export ADDITIONAL_GDS   = $(TOP_TILE_VIEWS)/xbar_tile.gds
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Repair sees the slow and fast corners, each with the tile's own view.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(wildcard $(TOP_TILE_VIEWS)/xbar_tile_ss.lib)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(wildcard $(TOP_TILE_VIEWS)/xbar_tile_ff.lib)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -72,6 +86,7 @@ export DIE_AREA       = 0 0 $(word 2,$(TOP_GEOMETRY)) $(word 3,$(TOP_GEOMETRY))
 export CORE_AREA      = $(wordlist 4,7,$(TOP_GEOMETRY))
 
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/top/floorplan.tcl
+export TOP_SCAN_SWAP_TCL  = $(TOP_ROOT)/flow/common/scan_swap.tcl
 export TOP_PINS_TCL       = $(TOP_ROOT)/flow/top/pins.tcl
 export PDN_TCL            = $(TOP_ROOT)/flow/top/pdn.tcl
 export POST_PDN_TCL       = $(TOP_ROOT)/flow/top/bumps.tcl
@@ -91,6 +106,7 @@ export MACRO_ROWS_HALO_Y  = $(TOP_TILE_HALO)
 export PLACE_DENSITY         = 0.55
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_ROOT)/flow/top/place_plan.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/top/place_release.tcl
+export TOP_SCAN_STITCH_TCL   = $(TOP_ROOT)/flow/common/scan_stitch.tcl
 
 # Units kept in the west and east ends and in the middle channel, between
 # tiles 3 and 4, which holds the core reset registers under the express stage
@@ -103,7 +119,39 @@ export TOP_EXPRESS_STAGE     = u_express_*
 export TOP_ERROR_CHAIN       = error_chain*
 
 # ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+# The tree builder reads the tile's insertion delay from its timing view and
+# clocks the tile pins that much earlier than the top's registers. The port
+# budgets count from the mean clock arrival, so repair waits for the hook,
+# which reads the constraints again on the built trees.
+export PRE_CTS_TCL            = $(TOP_ROOT)/flow/top/pre_cts.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_ROOT)/flow/top/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 8
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# Signals stop at M7. M8 and M9 carry only the grid.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_ROOT)/flow/top/pre_global_route.tcl
+
+# ----------------------------------------------------------------------------
+# Fill and final reports
+# ----------------------------------------------------------------------------
+# Plain fillers only, as in the tile. The platform appends its decaps for
+# every other threshold to the list, so it is set with override.
+override export FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# The platform gives M8 and M9 no resistance, which stops the flow's own drop
+# analysis. Drop is judged by the sign-off run from the bump sources, so the
+# flow's analysis is left out.
+export PWR_NETS_VOLTAGES     =
+export SKIP_REPORT_METRICS   = 1

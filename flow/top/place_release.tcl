@@ -21,3 +21,8 @@ foreach inst [cells_matching {*express_repeater*}] {
   unset_dont_touch [get_cells [$inst getName]]
   unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]]]]
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains of the top's own registers
+# ----------------------------------------------------------------------------
+source $::env(TOP_SCAN_STITCH_TCL)

@@ -1,0 +1,18 @@
+# ============================================================================
+# top_flow.sdc
+# Quadrant top, flow constraints for both modes
+# ============================================================================
+
+source $::env(TOP_FUNC_SDC)
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# The flow leaves scan_en free, so that repair also meets hold on the shift
+# paths from QN to SI. The sign-off modes hold it at 0 or 1.
+unset_case_analysis [get_ports scan_en]
+
+# Paths from scan_en itself are cut in the flow. It is a constant in both
+# sign-off modes (0 in func, 1 in shift), so neither mode times them, and at
+# the functional period they would hold back setup and hold repair.
+set_false_path -from [get_ports scan_en]
