@@ -721,16 +721,18 @@ own chains are beside the west end, inputs on the north edge and outputs on the 
 ----------
 
 The VDD and VSS bumps sit on one 50 um grid, with VDD and VSS alternating along each row and each
-column. Each bump is 16 um across and feeds the M9 straps of its rail under it. The grid over the
-die is this.
+column. Each bump is 16 um across and feeds the M9 straps of its rail under it, two straps a bump.
+The grid over the 1,113.05 by 72.9 um die is this. The flow writes the feed points from the
+floorplan, and the sign-off configuration reads the committed copy, which the flow compares with
+each new floorplan.
 
 =============================================== ===========================
 Item                                            Value
 =============================================== ===========================
-rows                                            2, at y = 13 and 63 um
-columns                                         23, at x = 25 to 1,125 um
-bumps                                           46
-VDD and VSS each                                23
+rows                                            2, at y = 11.45 and 61.45 um
+columns                                         22, at x = 31.52 to 1,081.52 um
+bumps                                           44
+VDD and VSS each                                22
 =============================================== ===========================
 
 10.6 Clock tree
@@ -741,7 +743,17 @@ margin below the row. Each tile's clock pin is at the middle of its south edge. 
 balances the eight tile clock pins, each taken with the tile's insertion delay from its
 timing model, against the top's registers. ``aclk`` drives only the register block, and its
 tree is balanced against the ``clk`` tree at the west end, because the crossings are timed as
-synchronous paths. Flat timing of the whole hierarchy confirms the balance.
+synchronous paths. Flat timing of the whole hierarchy checks the balance.
+
+The tree is built by the stock tree builder, which puts the tile pins and the clock gates on one
+tree. A script then adds chains of small buffers, measured at SS, in front of each clock gate,
+each tile pin and the ``aclk`` root until the three groups meet their targets: the gated
+registers meet the ungated registers of their clock nearby, each tile's registers meet the mean
+of the top's ``clk`` registers, and the ``aclk`` registers meet the ``clk`` registers of the
+west end. The stock tree runs 700 to 800 ps deep at SS along the 1.1 mm row, and chains balanced
+at SS are not balanced at FF, so this structure does not meet timing yet. A trunk
+of the project's own in the south margin, with taps at the tile pins and the three register
+groups, is the planned replacement.
 
 11 Power grid and IR drop
 =========================

@@ -30,7 +30,7 @@ TILE_INPUTS_floorplan := flow/tile/pins.tcl flow/tile/pdn.tcl \
                          flow/tile/express_band.tcl flow/common/scan_swap.tcl
 TILE_INPUTS_place     := flow/common/scan_stitch.tcl \
                          flow/tile/report_place.tcl
-TILE_INPUTS_cts       := flow/tile/cts.mk flow/tile/pre_cts.tcl \
+TILE_INPUTS_cts       := flow/tile/cts.mk flow/common/pre_cts.tcl \
                          flow/tile/post_cts.tcl
 TILE_INPUTS_route     := flow/tile/route.mk flow/tile/pre_global_route.tcl
 TILE_INPUTS_final     := flow/tile/report_route.tcl flow/common/picture.py

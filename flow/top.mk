@@ -47,7 +47,8 @@ TOP_FLOORPLAN_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc 
 TOP_PLACE_INPUTS := $(TOP_KEYS)/floorplan flow/top/report_place.tcl flow/common/picture.py flow/top/place_common.tcl \
   flow/top/place_plan.tcl flow/top/place_release.tcl flow/common/scan_stitch.tcl
 
-TOP_CTS_INPUTS   := $(TOP_KEYS)/place flow/top/pre_cts.tcl flow/top/post_cts.tcl
+TOP_CTS_INPUTS   := $(TOP_KEYS)/place flow/common/pre_cts.tcl flow/top/post_cts.tcl \
+  flow/top/balance_clocks.tcl
 TOP_GRT_INPUTS   := $(TOP_KEYS)/cts flow/top/pre_global_route.tcl
 TOP_ROUTE_INPUTS := $(TOP_KEYS)/grt
 TOP_FINAL_INPUTS := $(TOP_KEYS)/route flow/top/report_route.tcl flow/common/picture.py \
@@ -119,12 +120,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts
 
 # Global route alone first, so that overflow and timing are judged before
 # the detailed route starts.
+# Pin access and the detailed router take 12 threads, pinned so that runs
+# repeat exactly.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/grt
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) NUM_CORES=12 do-5_1_grt
 	touch $@
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, extraction and the GDS with the tile's merged in, then the

@@ -337,24 +337,25 @@ dict for {clock group_chains} $chains_of {
     continue
   }
 
-  # Chains that enter on the north edge and leave on the south take shares
-  # west to east in chain order. Each runs away from its pins through the
-  # north half of its share and comes back through the south half.
+  # Chains that enter on the north edge and leave on the south take bands of
+  # rows from north to south in chain order. Each runs away from its pins
+  # through the upper half of its band and comes back through the lower
+  # half, so that it starts and ends beside them.
   if {[llength $crossing] != [llength $group_chains]} {
     utl::error FLW 939 "Chains on $clock mix edge-to-edge pins ($crossing) and same-edge pins\
       ([lmap entry [concat $north $south] {lindex $entry 0}]), die middle at $middle"
   }
-  set by_x [lsort -integer -index 1 $group]
+  set by_height [lsort -integer -decreasing -index 2 $group]
   set count [llength $crossing]
   for {set share 0} {$share < $count} {incr share} {
     set chain [lindex $crossing $share]
-    set part [lrange $by_x \
-      [expr {[llength $by_x] * $share / $count}] \
-      [expr {[llength $by_x] * ($share + 1) / $count - 1}]]
-    set by_height [lsort -integer -decreasing -index 2 $part]
+    set part [lrange $by_height \
+      [expr {[llength $by_height] * $share / $count}] \
+      [expr {[llength $by_height] * ($share + 1) / $count - 1}]]
     set half [expr {[llength $part] / 2}]
-    set upper [lsort -integer -index 1 [lrange $by_height 0 [expr {$half - 1}]]]
-    set lower [lsort -integer -index 1 [lrange $by_height $half end]]
+    set upper [lsort -integer -index 1 [lrange $part 0 [expr {$half - 1}]]]
+    set lower [lsort -integer -index 1 [lrange $part $half end]]
+    set part [lsort -integer -index 1 $part]
     set input_x [lindex [pin_centre [lindex $inputs $chain]] 0]
     set eastward [expr {2 * $input_x <= [lindex $part 0 1] + [lindex $part end 1]}]
     set order {}

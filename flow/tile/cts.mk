@@ -7,7 +7,7 @@
 # Tree
 # ----------------------------------------------------------------------------
 # One strong LVT buffer throughout, with the clock wires estimated on M5.
-export PRE_CTS_TCL            = $(TILE_FLOW)/pre_cts.tcl
+export PRE_CTS_TCL            = $(COMMON_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------

@@ -125,7 +125,7 @@ export TOP_ERROR_CHAIN       = error_chain*
 # clocks the tile pins that much earlier than the top's registers. The port
 # budgets count from the mean clock arrival, so repair waits for the hook,
 # which reads the constraints again on the built trees.
-export PRE_CTS_TCL            = $(TOP_ROOT)/flow/top/pre_cts.tcl
+export PRE_CTS_TCL            = $(TOP_ROOT)/flow/common/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/top/post_cts.tcl

@@ -1,7 +1,16 @@
 # ============================================================================
 # post_cts.tcl
-# Top constraints on the built trees, then setup and hold repair
+# Clock balance, top constraints on the built trees, then repair
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# The clocks from the placement constraints are propagated and evened out
+# first, so that the port delays below count from the balanced tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] balance_clocks.tcl]
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -13,18 +22,9 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Arrival at the tiles' clock pins against the top's own registers
-foreach corner {slow fast} {
-  report_clock_latency -scenes $corner -digits 1
+foreach clock {clk aclk} {
+  puts [format "mean %s arrival at SS %.1f ps" $clock [mean_clock_arrival $clock slow]]
 }
-set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == xbar_tile" *] -filter "name == clk"]
-foreach corner {slow fast} {
-  foreach pin $tile_pins {
-    puts [format "%-6s %-28s %7.1f ps" $corner [get_full_name $pin] \
-      [expr {[get_property $pin arrival_max_rise] * 1.0}]]
-  }
-}
-
 report_clock_skew -setup -digits 1
 puts "Before repair"
 report_worst_slack -max -digits 1

@@ -26,7 +26,18 @@ and each stopped in the hook.
    global placement had found chains 32 to 35 alone. A chain now belongs to
    a block when its input reaches the block through buffers too.
 
-3. With that fix the chains were stitched as planned.
+3. With that fix the chains were stitched, each over a share of the clk
+   registers from west to east, out through the north half of its share
+   and back through the south half. The share of chain 34 ends 700 um east
+   of its pins at the west end, and the placed design showed it::
+
+       u_east_end/u_queue/g_entry[3].data[71]$_DFF_P_/SI  required 760.31  actual 1314.98  slack -554.67
+       scan_out[34] (output)                              required 392.00  actual  946.30  slack -554.30
+
+   Chains that enter on the north edge and leave on the south now take
+   bands of rows instead, north to south. Each runs east through the upper
+   half of its band and back west through the lower half, so that it starts
+   and ends beside its pins.
 
 ==========  ======  ========  ===========
 Chain       Clock   Flops     Inversion
@@ -37,8 +48,6 @@ Chain       Clock   Flops     Inversion
 35          aclk    533       odd
 ==========  ======  ========  ===========
 
-Chains 32 to 34 share the clk registers by location from west to east.
-Each runs east through the north half of its share and back west through
-the south half, so that it starts and ends beside its pins at the west
-end. Chain 35 holds the register block's aclk registers. Neither change
-alters what the tile's run does, since the tile has no hardened block.
+Chain 35 holds the register block's aclk registers. None of the changes
+alters what the tile's run does, since the tile has no hardened block and
+its chains start and end on one edge.

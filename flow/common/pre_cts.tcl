@@ -7,9 +7,10 @@
 # Clock gates
 # ----------------------------------------------------------------------------
 # The RTL instantiates the RVT ICGx1. Its enable setup at SS is about 57 ps
-# against 34 ps for the SLVT cell, and the input buffers' gates take their
-# enable straight from inj_valid, so every gate is swapped to SLVT before the
-# tree is built. The repair flow leaves ICG cells alone.
+# against 34 ps for the SLVT cell, and several gates take their enable
+# almost straight from a port or a full cycle of logic, so every gate is
+# swapped to SLVT before the tree is built. The repair flow leaves ICG
+# cells alone.
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -28,5 +29,5 @@ utl::info FLW 961 "Clock gates swapped to SLVT: $swapped"
 # Clock wires
 # ----------------------------------------------------------------------------
 # The platform estimates clock wires at 51 ohm/um, about M2's, while the
-# tree is routed on M4 to M6. M5's figures are used for the estimate.
+# tree is routed on M4 and above. M5's figures are used for the estimate.
 set_wire_rc -clock -layer M5
