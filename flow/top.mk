@@ -49,7 +49,7 @@ TOP_PLACE_INPUTS := $(TOP_KEYS)/floorplan flow/top/report_place.tcl flow/common/
 
 TOP_CTS_INPUTS   := $(TOP_KEYS)/place flow/common/pre_cts.tcl flow/top/post_cts.tcl \
   flow/top/balance_clocks.tcl
-TOP_GRT_INPUTS   := $(TOP_KEYS)/cts flow/top/pre_global_route.tcl
+TOP_GRT_INPUTS   := $(TOP_KEYS)/cts flow/top/pre_global_route.tcl flow/top/global_route.tcl
 TOP_ROUTE_INPUTS := $(TOP_KEYS)/grt
 TOP_FINAL_INPUTS := $(TOP_KEYS)/route flow/top/report_route.tcl flow/common/picture.py \
   $(TOP_VIEWS)/xbar_tile.gds
@@ -123,7 +123,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts
 # Pin access and the detailed router take 12 threads, pinned so that runs
 # repeat exactly.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/grt
-	$(TOP_ORFS) NUM_CORES=12 do-5_1_grt
+	$(TOP_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	touch $@
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route

@@ -56,3 +56,44 @@ tile and the bumps, so it was left for the next floorplan. This run was
 stopped, and the router was let through with its overflow after 10 rounds
 (``-allow_congestion`` in ``flow/top/pre_global_route.tcl``), so that the
 top gets a first whole sign-off run.
+
+The second global route, with 10 rounds, met the same overflow, and the
+router again took the double spacing off one west-end clock net after
+another, starting its rounds afresh each time::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_west_end\/u_skid\/g_entry\[2\].entry_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_west_end\/u_skid\/g_entry\[4\].entry_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_west_end\/u_skid\/g_entry\[5\].entry_clk
+
+It was stopped after 25 minutes. The third run took every non-default
+rule off before global routing, so the clock nets are routed at plain width
+and spacing, and left out the repair on the global routes, which cannot
+recover the clock structure's 200 ps. Its first route was let through, but
+the stock stage routes again incrementally after each repair step, and that
+route stopped on the same overflow::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+A fourth run, with the flag added to those routes as well, stopped on
+missing routes after the incremental one::
+
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The top's global route is now a script of its own
+(``flow/top/global_route.tcl``): the hook's capacities and rules, pin
+access, one route with its overflow allowed, and the guides and database
+for the detailed router.
+
+That route ended with 2,572 overflowing edges, most on M2 to M4, and the
+global routes' parasitics put the worst setup at -871.1 ps (TNS
+-131,432.9 ps) and the worst hold at -268.3 ps::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              673382        315499           46.85%             4 /  1 / 729
+    M3              827041        275356           33.29%             1 /  5 / 544
+    M4              657795        319805           48.62%             4 /  1 / 616
+    M5              614685        112055           18.23%             0 /  4 / 226
+    M6              562178        116536           20.73%             3 /  1 / 125
+    M7              693408          9801            1.41%             0 /  2 / 332
+    Total          4028489       1149052           28.52%            12 / 14 / 2572

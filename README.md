@@ -16,31 +16,40 @@ run that made it and the commit of its inputs. Runs are listed in `runs/index.rs
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile setup at SS, with 5% OCV | 0 ps | +3.4 ps (sign-off, routed) | tile `first_route`, ce157a8 |
-| Tile hold at FF | 0 ps | +4.1 ps (sign-off, routed) | tile `first_route`, ce157a8 |
-| Top setup at SS | 0 ps | +64.5 ps (placed, ideal clock) | top `place_routed_tile`, 0079b54 |
-| Top hold | 0 ps | +9.3 ps (placed, ideal clock) | top `place_routed_tile`, 0079b54 |
-| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | tile 0.42% at 1 x, throughput window; top not measured | tile `first_route`, ce157a8 |
+| Tile setup at SS, with 5% OCV | 0 ps | +3.4 ps (sign-off, routed) | tile `rebuild`, 60e36f8 |
+| Tile hold at FF | 0 ps | +4.1 ps (sign-off, routed) | tile `rebuild`, 60e36f8 |
+| Top setup at SS | 0 ps | -219.5 ps (flow, after the tree and repair) | top `first_route`, 60e36f8 |
+| Top hold at FF | 0 ps | -215.8 ps (flow, after the tree and repair) | top `first_route`, 60e36f8 |
+| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | tile 0.423% at 1 x in both windows; top not measured | tile `rebuild`, 60e36f8 |
 | SLVT share of cells | 28% | 21.4% (tile before detailed route, top placed) | `make check-slvt`, 3479b25 |
 | Through hop | 3 cycles | 2 | bench `+test=latency`, cc06ccb |
 | Core injection to tile output | 4 cycles | 4 | bench `+test=latency`, cc06ccb |
 | Tile flits per cycle | 3.99 | 4.00 | bench `+test=workload`, cc06ccb |
-| Tile cells (planned 27,000) | 54,000 | 22,349 routed, 17,107 synthesized | tile `first_route`, ce157a8 |
-| Tile utilization | 52% | 51.5% at the floorplan, 60.4% routed | tile `first_route`, ce157a8 |
-| Top cells of its own (planned 15,000) | 30,000 | 27,267 placed, with 1,596 express repeaters | top `place_routed_tile`, 0079b54 |
+| Tile cells (planned 27,000) | 54,000 | 22,349 routed, 17,107 synthesized | tile `rebuild`, 60e36f8 |
+| Tile utilization | 52% | 51.5% at the floorplan, 60.4% routed | tile `rebuild`, 60e36f8 |
+| Top cells of its own (planned 15,000) | 30,000 | 27,267 placed before scan and trees | top `place_routed_tile`, 0079b54 |
 
 ## Status
 
-Both levels are placed at full size, and the tile is routed to GDS. The tile's whole sign-off run
-gave SIGNOFF PASS (`runs/tile/signoff_pass.rst`), with its IR judged on the throughput window
-only. The top has no scan chains of its own,
-clock tree, routing or GDS yet, so its whole run fails on the missing database. Each miss stands
-in `signoff/pending` with its figure, and the design is not signed off.
+The RTL is frozen at commit d652255 (declared at the commit that adds this line). The outlines
+are 117.72 by 59.94 um for the tile and 1,113.048 by 72.9 um for the top. An RTL change after the
+freeze needs a reason from a report, a review finding or a failing test, named in its commit.
+
+The tile is routed to GDS and its whole sign-off run gives SIGNOFF PASS (`runs/tile/rebuild.rst`),
+with both power windows within its IR limit. The top has its scan chains, clock trees and a first
+route, and is not signed off: its trees miss timing by about 200 ps and its west end overflows at
+global route (`runs/top/clock_tree.rst`, `runs/top/first_route.rst`). Each miss stands in
+`signoff/pending` with its figure, and the design is not signed off.
 
 ## Known weaknesses
 
 These were found by runs or by reading, and stay open:
 
+- The top's clock trees come from the stock tree builder, which runs 700 to 800 ps deep along the
+  row and puts the clock gates on the tile pins' tree. Buffer chains balance the groups at SS
+  only. A trunk of the project's own is the planned cure.
+- The west end is too narrow for its buses, and the top's global route ends with about 1,800
+  congested cells there.
 - Two mutants of the top survive the bench: a comparator bit of one ordering-table entry (a
   request held for a line one bit away from entry 11's), and bit 1 of a wait counter at tile 2's
   filter output. Both need longer directed runs. A third, in the load engine's step counter,
@@ -52,6 +61,8 @@ These were found by runs or by reading, and stay open:
   the gates to SLVT. An enable from the registered write pointer alone would give margin back.
 - The tile's hold at FF is +4.1 ps against the 8 ps margin asked of repair, and flat timing at
   the top can read 4 to 6 ps worse inside a block.
+- The routed tile reads 60.4% against the 60% bound of `scripts/check_floorplan.tcl`, because of
+  3,525 hold buffers on the scan paths.
 
 ## Building
 
@@ -66,8 +77,10 @@ KLayout. `make model` also needs rumur (Debian package `rumur`).
 | `make bench` | every bench run on the RTL with Verilator |
 | `make model` | the ordering protocol models (outside CI) |
 | `make tile-place`, `make top-place` | each level through placement |
-| `make tile-route` | the tile through routing and GDS |
-| `make check-own` | the project's own checks (reset X, scan shift, SLVT, level figures, summed IR) |
+| `make tile-abstract`, `make top-views` | each level to GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
+| `make tile-signoff`, `make top-signoff` | the whole sign-off run of a level |
+| `make signoff` | both levels from a clean checkout to GDS, their whole sign-off runs, the transit power window of each, and the project's own checks |
+| `make check-own` | the project's own checks (reset X, scan shift, SLVT, level figures, summed IR, flat timing) |
 
 `build/` is made by the flow and is not part of the repository.
 
