@@ -869,7 +869,9 @@ run covers.
      - route, arbitration, age limit
    * - ``+test=ordering``
      - Directed collisions on one line, completions in the cycle of a compare, an allocation or
-       a hold decision, full tables, and the counterexamples of the protocol models.
+       a hold decision, full tables, and the counterexamples of the protocol models. Every
+       entry of every table is also held while the same line is sent again, with each line bit
+       at both values.
      - ordering
    * - ``+test=slow_completion``
      - Homes that answer later than the table covers. It checks the rate of
@@ -894,14 +896,18 @@ run covers.
    * - ``+test=stray``
      - Stray completions, including one for the entry allocated in the same cycle, and flits
        whose target lies behind a link end. Sticky bits must be set within 24 cycles and
-       cleared by writing 1.
+       cleared by writing 1. A read and a write of 1 to ``ERROR`` are placed at each
+       ``aclk`` edge after a set of events in turn, so that one meets each event in its cycle.
      - error collection
    * - ``+test=skew``
      - Partners released up to 8 cycles before and after the block, with all credits counted.
      - S1
    * - ``+test=vectors``
      - The reference model's vectors: hash and route for four mask sets on all 16 core ports,
-       and exact grant sequences of the arbiters at several outputs and tiles.
+       and exact grant sequences, cycle by cycle, of the arbiters at several outputs and tiles.
+       Each input of every slice and filter output also gets a sequence that a stuck bit of its
+       wait counter would change, and the east and west outputs between tiles get sequences
+       seen at the slice one tile on.
      - hash, arbitration
 
 The tile also has a bench of its own, run as an extra bench of the tile's sign-off. It drives

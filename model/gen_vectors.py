@@ -130,6 +130,7 @@ def order_of(pointer, bursts, pulses, age_limit):
 
 def arbitration_traces(rng, count):
     words = []
+    pointers = {}
     pointer = 0
     made = 0
     differ = 0
@@ -165,21 +166,210 @@ def arbitration_traces(rng, count):
             continue
         differ += plain != order
 
-        length = max(c for c, _ in grants) + 12
         tile = TRACE_TILES[made % len(TRACE_TILES)]
         filter_output = made % 2
-        words.append(f"{(KIND_START << 28) | (age_limit << 24) | (tile << 20) | (filter_output << 16) | length:08x}")
-        for i, (start, flits) in sorted(bursts.items()):
-            words.append(f"{(KIND_BURST << 28) | (i << 26) | (start << 16) | flits:08x}")
-        for cycle in sorted(pulses):
-            if cycle < length:
-                words.append(f"{(KIND_CREDIT << 28) | cycle:08x}")
-        for cycle, grant in grants:
-            words.append(f"{(KIND_GRANT << 28) | (grant << 26) | cycle:08x}")
+        words += trace_words(age_limit, tile, filter_output, bursts, pulses, grants)
+        pointers[(tile, filter_output)] = next_pointer
+        note_neighbours(pointers, tile, bursts)
         pointer = next_pointer
         made += 1
-    words.append(f"{KIND_END << 28:08x}")
-    return words, made, differ
+    return words, made, differ, pointers
+
+
+def note_neighbours(pointers, tile, bursts):
+    """Inputs 2 and 3 come from port 0 of the next tile, whose own output then points past it."""
+    if 2 in bursts:
+        pointers[(tile - 1, 2)] = 1
+    if 3 in bursts:
+        pointers[(tile + 1, 3)] = 1
+
+
+def trace_words(age_limit, tile, output, bursts, pulses, grants):
+    length = max(c for c, _ in grants) + 12
+    words = [f"{(KIND_START << 28) | (age_limit << 24) | (tile << 20) | (output << 16) | length:08x}"]
+    for i, (start, flits) in sorted(bursts.items()):
+        words.append(f"{(KIND_BURST << 28) | (i << 26) | (start << 16) | flits:08x}")
+    for cycle in sorted(pulses):
+        if cycle < length:
+            words.append(f"{(KIND_CREDIT << 28) | cycle:08x}")
+    for cycle, grant in grants:
+        words.append(f"{(KIND_GRANT << 28) | (grant << 26) | cycle:08x}")
+    return words
+
+
+# ----------------------------------------------------------------------------
+# Wait counter traces at every slice and filter output
+# ----------------------------------------------------------------------------
+# One trace for each input of each slice and filter output, chosen so that
+# its grants change when any bit of that input's wait counter sticks. The
+# bench checks the cycle of every grant, so a change of cycle counts too.
+# Inputs 2 and 3 are driven from the neighbour tiles' cores, so tile 0 has
+# no trace for input 2 and tile 7 none for input 3.
+COUNTER_AGE = 6
+COUNTER_TRIES = 2000
+
+
+class StuckCounter(model.Arbiter):
+    def __init__(self, target, bit, value):
+        super().__init__()
+        self.target = target
+        self.bit = bit
+        self.value = value
+
+    def count_up(self, i, wait):
+        more = super().count_up(i, wait)
+        if i != self.target or wait == model.COUNTER_MAX:
+            return more
+        return (more & ~(1 << self.bit)) | (self.value << self.bit)
+
+
+class OldAfterGrant(model.Arbiter):
+    """An input that counts as old in the cycle after each of its grants."""
+
+    def __init__(self, target):
+        super().__init__()
+        self.target = target
+        self.fresh = False
+
+    def is_old(self, i, age_limit):
+        return super().is_old(i, age_limit) or (i == self.target and self.fresh)
+
+    def step(self, requests, credit_ok, age_limit):
+        grant = super().step(requests, credit_ok, age_limit)
+        self.fresh = grant == self.target
+        return grant
+
+
+def counter_faults(target):
+    return [(target, bit, value) for bit in range(4) for value in (0, 1)]
+
+
+def faulty(fault):
+    return OldAfterGrant(fault[0]) if len(fault) == 1 else StuckCounter(*fault)
+
+
+def grants_with(arbiter, pointer, bursts, pulses, age_limit=COUNTER_AGE, credits=HOME_CREDITS):
+    arbiter.pointer = pointer
+    grants, _ = model.arbitration_trace(arbiter, bursts, pulses, credits, age_limit, 200)
+    return grants
+
+
+def counter_traces(rng, pointers):
+    words = []
+    missed = []
+    for tile in range(8):
+        for filter_output in (0, 1):
+            usable = [i for i in range(4) if not (tile == 0 and i == 2) and not (tile == 7 and i == 3)]
+            for target in usable:
+                pointer = pointers.get((tile, filter_output), 0)
+                faults = counter_faults(target)
+                best = None
+                for _ in range(COUNTER_TRIES):
+                    others = [i for i in usable if i != target]
+                    inputs = [target] + rng.sample(others, rng.choice([1, 2, len(others)]))
+                    bursts = {i: (rng.randrange(6, 30), rng.randrange(2, 7)) for i in inputs}
+                    pulses = credit_schedule(rng, bursts, COUNTER_AGE, rng.choice([0.2, 0.35, 0.5]),
+                                             rng.randrange(0, 40))
+                    grants = grants_with(model.Arbiter(), pointer, bursts, pulses)
+                    if len(grants) != sum(c for _, c in bursts.values()):
+                        continue
+                    found = {f for f in faults if grants_with(faulty(f), pointer, bursts, pulses) != grants}
+                    if best is None or len(found) > len(best[0]):
+                        best = (found, bursts, pulses, grants)
+                    if len(found) == len(faults):
+                        break
+                found, bursts, pulses, grants = best
+                missed += sorted(set(faults) - found)
+                words += trace_words(COUNTER_AGE, tile, filter_output, bursts, pulses, grants)
+                pointers[(tile, filter_output)] = (grants[-1][1] + 1) % 4
+                note_neighbours(pointers, tile, bursts)
+    return words, missed
+
+
+# ----------------------------------------------------------------------------
+# Traces at the east and west outputs between tiles
+# ----------------------------------------------------------------------------
+# Every flit of the trace goes to the slice one tile on, where it is the only
+# request, so the slice shows the order of the output under test. Its home
+# withholds credits, the next tile's input buffer fills and the output under
+# test waits for credits as a slice output would. The words give the grants
+# at that slice. Tile 0's east output and tile 7's west output take only their
+# own cores, as the bench drives no link input here.
+THROUGH_OUTPUTS = {2: (0, 1, 2), 3: (0, 1, 3)}
+THROUGH_AGE = 3
+THROUGH_TRIES = 300
+BUFFER_CREDITS = 5
+
+
+def through_run(arbiter, pointer, bursts, age_limit, home_pulses=None, rng=None, rate=1.0, quiet=0):
+    """Grants at the next tile's slice, with home credits given or drawn as the flits arrive."""
+    arbiter.pointer = pointer
+    remaining = {i: count for i, (start, count) in bursts.items()}
+    drawn = set() if home_pulses is None else None
+    link_credits = BUFFER_CREDITS
+    home_credits = HOME_CREDITS
+    buffer = []
+    link_pulses = set()
+    grants = []
+    for cycle in range(200):
+        if buffer and buffer[0][0] <= cycle and home_credits > 0:
+            home_credits -= 1
+            grants.append((cycle, buffer.pop(0)[1]))
+            link_pulses.add(cycle + 1)
+        requests = [i for i, (start, count) in bursts.items() if start <= cycle and remaining[i] > 0]
+        grant = arbiter.step(requests, link_credits > 0, age_limit)
+        if grant is not None:
+            link_credits -= 1
+            remaining[grant] -= 1
+            buffer.append((cycle + 2, grant))
+        if cycle in link_pulses:
+            link_credits += 1
+        if drawn is not None:
+            received = sum(1 for g, _ in grants if g <= cycle - 3)
+            if cycle >= quiet and received > len(drawn) and rng.random() < rate:
+                drawn.add(cycle)
+                home_credits += 1
+        elif cycle in home_pulses:
+            home_credits += 1
+    return grants, (home_pulses if drawn is None else drawn)
+
+
+def through_traces(rng, pointers):
+    words = []
+    missed = []
+    for output, inputs in sorted(THROUGH_OUTPUTS.items()):
+        for tile in range(8):
+            if (output == 2 and tile == 7) or (output == 3 and tile == 0):
+                continue
+            usable = [i for i in inputs if not (tile == 0 and i == 2) and not (tile == 7 and i == 3)]
+            for target in usable:
+                pointer = pointers.get((tile, output), 0)
+                faults = counter_faults(target) + [(target,)]
+                best = None
+                for _ in range(THROUGH_TRIES):
+                    others = [i for i in usable if i != target]
+                    chosen = [target] + rng.sample(others, rng.choice(range(1, len(others) + 1)))
+                    bursts = {i: (rng.randrange(6, 30), rng.randrange(2, 7)) for i in chosen}
+                    grants, pulses = through_run(model.Arbiter(usable), pointer, bursts, THROUGH_AGE, None, rng,
+                                              rng.choice([0.2, 0.35, 0.5]), rng.randrange(0, 40))
+                    if len(grants) != sum(c for _, c in bursts.values()):
+                        continue
+                    found = set()
+                    for fault in faults:
+                        arbiter = faulty(fault)
+                        arbiter.inputs = usable
+                        if through_run(arbiter, pointer, bursts, THROUGH_AGE, pulses)[0] != grants:
+                            found.add(fault)
+                    if best is None or len(found) > len(best[0]):
+                        best = (found, bursts, pulses, grants)
+                    if len(found) == len(faults):
+                        break
+                found, bursts, pulses, grants = best
+                missed += sorted(set(faults) - found)
+                words += trace_words(THROUGH_AGE, tile, output, bursts, pulses, grants)
+                pointers[(tile, output)] = (grants[-1][1] + 1) % 4
+                note_neighbours(pointers, tile, bursts)
+    return words, missed
 
 
 # ----------------------------------------------------------------------------
@@ -445,7 +635,10 @@ def main():
     write(os.path.join(out, "hash_masks.hex"), mask_lines)
     write(os.path.join(out, "hash_cases.hex"), cases)
 
-    words, made, differ = arbitration_traces(rng, 14)
+    words, made, differ, pointers = arbitration_traces(rng, 14)
+    counter_words, missed = counter_traces(random.Random(SEED + 1), pointers)
+    through_words, through_missed = through_traces(random.Random(SEED + 2), pointers)
+    words += counter_words + through_words + [f"{KIND_END << 28:08x}"]
     write(os.path.join(out, "arbiter.hex"), words)
 
     case_files = sorted(glob.glob(os.path.join(root, "tests", "cases", "ordering_*.txt")))
@@ -454,6 +647,8 @@ def main():
 
     print(f"hash: {len(sets)} mask sets, {len(cases)} cases")
     print(f"arbiter: {made} traces, {differ} differ from plain round robin")
+    print(f"arbiter: {len(missed)} wait counter faults at slice and filter outputs not told apart")
+    print(f"arbiter: {len(through_missed)} wait counter faults at east and west outputs not told apart")
     print(f"order: {len(notes)} scenarios")
 
 

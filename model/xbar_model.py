@@ -272,7 +272,7 @@ class Arbiter:
         grant = None
         active = [i for i in self.inputs if i in requests]
         if credit_ok and active:
-            old = [i for i in active if self.wait[i] >= age_limit]
+            old = [i for i in active if self.is_old(i, age_limit)]
             compete = old if old else active
             for offset in range(4):
                 candidate = (self.pointer + offset) % 4
@@ -284,8 +284,14 @@ class Arbiter:
             if i == grant:
                 self.wait[i] = 0
             else:
-                self.wait[i] = min(COUNTER_MAX, self.wait[i] + 1)
+                self.wait[i] = self.count_up(i, self.wait[i])
         return grant
+
+    def is_old(self, i, age_limit):
+        return self.wait[i] >= age_limit
+
+    def count_up(self, i, wait):
+        return min(COUNTER_MAX, wait + 1)
 
 
 def arbitration_trace(arbiter, bursts, credit_pulses, credits, age_limit, cycles):

@@ -96,8 +96,8 @@ reason = "the tile writes the source, tag and destination fields of an injected 
 # ----------------------------------------------------------------------------
 # Tile bench
 # ----------------------------------------------------------------------------
-# Drops of flits that route back, stray completions and exact arbitration at
-# all four outputs, which the top's ports cannot reach or time exactly.
+# Drops of flits that route back, which the top's ports cannot reach, stray
+# completions and exact arbitration at all four outputs with several age limits.
 [[extra_bench]]
 top      = "xbar_tile_tb"
 files    = ["rtl/xbar_pkg.sv",

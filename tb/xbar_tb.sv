@@ -290,6 +290,11 @@ module xbar_tb;
   int           capture_index [$];
   int           index_of [int];
 
+  // Loop bounds kept in variables. Verilator unrolls loops over constants,
+  // and the nested loops of the entry test would then build many times slower.
+  int           core_count = CORES;
+  int           entry_count = ORDER_DEPTH;
+
   // AXI
   longint       axi_accept_cycle = 0;
   logic [31:0]  error_expect = 32'h0;
@@ -298,7 +303,7 @@ module xbar_tb;
   // vectors
   logic [47:0]  vec_masks [0:63];
   logic [111:0] vec_hash [0:511];
-  logic [31:0]  vec_arbiter [0:2047];
+  logic [31:0]  vec_arbiter [0:4095];
   logic [31:0]  vec_order [0:2047];
 
   // ==========================================================================
@@ -1942,6 +1947,80 @@ module xbar_tb;
     send_push(s, link_flit(s, {quadrant, 3'd3, 1'b0}), cyc + 1, 1'b0, -1);
   endtask
 
+  // Reads ERROR and writes ones to it, both taken at the next aclk edge.
+  // Called at a falling clk edge ahead of a rising aclk edge.
+  task automatic error_read_clear(logic [31:0] bits, output logic [31:0] seen, output logic [1:0] response);
+    if (aclk !== 1'b0) fail("ERROR access not placed ahead of an aclk edge");
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1 || s_axi_arready !== 1'b1) fail("register block not idle");
+    s_axi_awaddr <= REG_ERROR;
+    s_axi_wdata <= bits;
+    s_axi_wstrb <= 4'hF;
+    s_axi_araddr <= REG_ERROR;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    s_axi_arvalid <= 1'b1;
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+    sync();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1) fail("no responses in the cycle after a read and write of ERROR");
+    seen = s_axi_rdata;
+    response = s_axi_bresp;
+    wait_cycles(2);
+    s_axi_bready <= 1'b0;
+    s_axi_rready <= 1'b0;
+  endtask
+
+  // Error events on every reachable bit, with a read and a write of ones to
+  // ERROR at each aclk edge of the window in turn. The read gives the bits set
+  // before the write. Those must clear, and every other event must leave its
+  // bit set, including one that meets the write in its cycle.
+  task automatic run_error_clear_sweep();
+    logic [31:0] events;
+    logic [31:0] seen;
+    logic [31:0] left;
+    logic [31:0] set_early;
+    logic [31:0] set_late;
+    logic [1:0] response;
+    longint start;
+    events = 32'h3_00FF;
+    set_early = '0;
+    set_late = '0;
+    for (int offset = 0; offset <= 30; offset += 2) begin
+      wait_idle(200, "before a clear beside error events");
+      do sync(); while (aclk !== 1'b0);
+      start = cyc + 2;
+      for (int t = 0; t < TILES; t++) cpl_push(2 * t + t % 2, start, 4'(t), 1'b1, 1'b1);
+      send_push(WEST_SENDER, link_flit(WEST_SENDER, {2'd0, 3'd3, 1'b0}), start, 1'b1, -1);
+      send_push(EAST_SENDER, link_flit(EAST_SENDER, {2'd3, 3'd3, 1'b0}), start, 1'b1, -1);
+      while (cyc < start + offset - 1 || aclk !== 1'b0) sync();
+      error_read_clear(events, seen, response);
+      if (response !== OKAY) fail("write of ones to ERROR not answered OKAY");
+      wait_cycles(40);
+      axi_read(REG_ERROR, left, response);
+      if (((seen | left) & events) != events) begin
+        fail($sformatf("clear %0d cycles after the events: read %h, then %h, so an event was lost", offset,
+                       seen & 32'h3FFFF, left & 32'h3FFFF));
+      end
+      if ((seen & left & events) != 0 || (left & ~events & 32'h3FFFF) != 0) begin
+        fail($sformatf("clear %0d cycles after the events: read %h, then %h, so a set bit was not cleared", offset,
+                       seen & 32'h3FFFF, left & 32'h3FFFF));
+      end
+      set_early |= seen & events;
+      set_late |= left & events;
+      if ((left & events) != 0) begin
+        write_ok(REG_ERROR, left & events);
+        read_expect(REG_ERROR, 32'h0, 32'h3FFFF);
+      end
+    end
+    if (set_early != events || set_late != events) begin
+      fail($sformatf("the clears did not pass the setting edge of every bit: %h read as set, %h left set", set_early, set_late));
+    end
+    $display("INFO writes of ones beside error events: no event lost, every earlier bit cleared");
+  endtask
+
   task automatic run_stray();
     qid = 1;
     quadrant_id = 2'(qid);
@@ -1965,6 +2044,10 @@ module xbar_tb;
     expect_error_bits(32'h1 << 17, "east link flit for a quadrant behind", stray_cycle + 3);
     wait_idle(200, "east flit behind");
     check_credits_home("east flit behind");
+
+    // writes of ones that meet the events
+    run_error_clear_sweep();
+    check_credits_home("clears beside error events");
 
     // in traffic the flit may wait in the skid buffer, so the bits are read once it has drained
     start_traffic(50);
@@ -2069,7 +2152,7 @@ module xbar_tb;
     for (int q = 0; q < PARTNERS; q++) partner_skew[q] = 0;
   endtask
 
-  // Arbitration traces at one tile's slice or filter output
+  // Arbitration traces at one tile's output
   task automatic run_arbiter_traces();
     int index;
     int traces;
@@ -2078,8 +2161,11 @@ module xbar_tb;
     int length;
     logic [3:0] age;
     bit filter_output;
+    int output_code;
+    int home_tile;
     longint base;
     int expected [$];
+    longint expected_cycle [$];
     mask_set_t set;
     index = 0;
     traces = 0;
@@ -2088,8 +2174,12 @@ module xbar_tb;
       word = vec_arbiter[index];
       age = word[27:24];
       tile = int'(word[23:20]);
-      filter_output = word[16];
+      output_code = int'(word[17:16]);
+      filter_output = output_code == 1;
       length = int'(word[15:0]);
+
+      // an east or west output is seen at the slice one tile on
+      home_tile = output_code == 2 ? tile + 1 : (output_code == 3 ? tile - 1 : tile);
       index++;
       if (age != loaded_set[423:420]) begin
         write_ok(REG_AGE_LIMIT, {28'b0, age});
@@ -2100,9 +2190,11 @@ module xbar_tb;
       sync();
       base = cyc + 12;
       expected.delete();
+      expected_cycle.delete();
       capture_input.delete();
+      capture_cycle.delete();
       capture_on = 1'b1;
-      capture_home = filter_output ? 8 + tile : tile;
+      capture_home = filter_output ? 8 + tile : home_tile;
       capture_tile = tile;
       capture_sender = -1;
       home_manual[capture_home] = 1'b1;
@@ -2119,12 +2211,15 @@ module xbar_tb;
             at = base + longint'(word[25:16]) - (input_index < 2 ? 3 : 5);
             for (int n = 0; n < int'(word[15:0]); n++) begin
               send_push(k, core_flit(k, solve_line({10'($urandom()), 32'($urandom())}, loaded_set,
-                                                   {2'(qid), 3'(tile)}, filter_output), filter_output),
+                                                   {2'(qid), 3'(home_tile)}, filter_output), filter_output),
                         at, 1'b0, -1);
             end
           end
           KIND_CREDIT: manual_credit_at.push_back(base + longint'(word[15:0]));
-          default: expected.push_back(int'(word[27:26]));
+          default: begin
+            expected.push_back(int'(word[27:26]));
+            expected_cycle.push_back(base + longint'(word[15:0]));
+          end
         endcase
       end
       while (cyc < base + length + 20) sync();
@@ -2134,6 +2229,14 @@ module xbar_tb;
       if (capture_input != expected) begin
         fail($sformatf("arbitration trace %0d (age limit %0d): grants %p, expected %p", traces, age,
                        capture_input, expected));
+      end
+
+      // a grant leaves the output register in the next cycle
+      foreach (expected_cycle[i]) begin
+        if (capture_cycle[i] != expected_cycle[i] + 1) begin
+          fail($sformatf("arbitration trace %0d (age limit %0d): grant %0d left in cycle +%0d, expected +%0d", traces,
+                         age, i, capture_cycle[i] - base, expected_cycle[i] + 1 - base));
+        end
       end
       traces++;
     end
@@ -2317,6 +2420,126 @@ module xbar_tb;
     latency_limit = 0;
   endtask
 
+  function automatic int tag_of(int k, logic [41:0] line);
+    for (int t = 0; t < entry_count; t++) begin
+      if (tag_busy[k][t] && tag_key[k][t] == line_key(k, line)) return t;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit cpl_pending(int k, int tag);
+    for (int slot = 0; slot < CPL_SLOTS; slot++) begin
+      if (cpl_slot_valid[k][slot] && !cpl_slot_stray[k][slot] && int'(cpl_slot_tag[k][slot]) == tag) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Completes every delivered request of the sources under manual control.
+  function automatic void complete_delivered(longint due);
+    int count;
+    for (int k = 0; k < core_count; k++) begin
+      if (!cpl_manual[k]) continue;
+      count = 0;
+      for (int t = 0; t < entry_count; t++) begin
+        if (tag_busy[k][t] && !cpl_pending(k, t)) begin
+          cpl_push(k, due + count, 4'(t), 1'b0);
+          count++;
+        end
+      end
+    end
+  endfunction
+
+  // Fills every table of the block, frees one spare entry and sends each
+  // other line again, so that only its own entry can hold it. The entries
+  // complete 8 cycles apart, and a repeat that leaves early reaches its home
+  // before the completion. Each pair of rounds sends a set of lines and then
+  // its complement, and the class alternates between pairs, so every line bit
+  // of every entry is compared at both values, the destination field included.
+  task automatic run_entry_lines();
+    logic [41:0] lines [CORES][ORDER_DEPTH];
+    logic [41:0] base [CORES][ORDER_DEPTH];
+    bit coherent [CORES];
+    logic [41:0] line;
+    logic [4:0] number;
+    longint start;
+    int spare;
+    int tag;
+    int slot;
+    int guard;
+    bit busy;
+    for (int round = 0; round < 8; round++) begin
+      wait_idle(400, "before entry lines");
+      spare = (3 + 5 * round) % ORDER_DEPTH;
+
+      // lines, with the class field steering each flit to its own tile
+      for (int k = 0; k < core_count; k++) begin
+        coherent[k] = (k % 2 == 1) ^ (round / 2 % 2 == 1);
+        number = {2'(qid), 3'(k / 2)};
+        for (int e = 0; e < entry_count; e++) begin
+          if (round % 2 == 0) begin
+            base[k][e] = {10'($urandom()), 32'($urandom())};
+            base[k][e][13:10] = 4'(e);
+          end
+          line = round % 2 == 1 ? ~base[k][e] : base[k][e];
+          if (coherent[k]) line[9:5] = number;
+          else line[4:0] = number;
+          lines[k][e] = line;
+        end
+      end
+
+      // fill
+      sync();
+      start = cyc + 2;
+      for (int k = 0; k < core_count; k++) begin
+        cpl_manual[k] = 1'b1;
+        for (int e = 0; e < entry_count; e++) begin
+          send_push(k, core_flit(k, lines[k][e], coherent[k]), start + e, 1'b0, -1);
+        end
+      end
+      guard = 0;
+      do begin
+        sync();
+        busy = expect_table.size() > 0;
+        for (int k = 0; k < core_count; k++) busy = busy || send_size(k) > 0;
+        guard++;
+        if (guard > 200) fail($sformatf("entry lines round %0d: tables never filled", round));
+      end while (busy);
+
+      // spare, repeats and completions
+      sync();
+      start = cyc + 2;
+      for (int k = 0; k < core_count; k++) begin
+        tag = tag_of(k, lines[k][spare]);
+        if (tag < 0) fail($sformatf("entry lines: line of entry %0d of source %0d not delivered", spare, k));
+        cpl_push(k, start, 4'(tag), 1'b1);
+        slot = 0;
+        for (int e = 0; e < entry_count; e++) begin
+          if (e == spare) continue;
+          tag = tag_of(k, lines[k][e]);
+          send_push(k, core_flit(k, lines[k][e], coherent[k]), start + 2 + slot, 1'b0, -1);
+          cpl_push(k, start + 8 + 8 * slot, 4'(tag), 1'b1);
+          slot++;
+        end
+      end
+      while (cyc < start + 8 + 8 * ORDER_DEPTH) sync();
+
+      // drain
+      guard = 0;
+      do begin
+        sync();
+        complete_delivered(cyc + 1);
+        busy = expect_table.size() > 0;
+        for (int k = 0; k < core_count; k++) begin
+          for (int t = 0; t < entry_count; t++) busy = busy || tag_busy[k][t];
+        end
+        guard++;
+        if (guard > 300) fail($sformatf("entry lines round %0d: repeats never drained", round));
+      end while (busy);
+      for (int k = 0; k < core_count; k++) cpl_manual[k] = 1'b0;
+    end
+    $display("INFO entry lines: every entry of every table held the repeat of its line");
+  endtask
+
   task automatic run_ordering();
     qid = 1;
     quadrant_id = 2'(qid);
@@ -2325,6 +2548,7 @@ module xbar_tb;
     set_all_drain(100);
     run_order_scenarios();
     run_neighbour_lines();
+    run_entry_lines();
 
     // shared lines from every source, with random completion latency
     sync();
@@ -2491,7 +2715,7 @@ module xbar_tb;
         run_skew();
       end
       "vectors": begin
-        max_cycles = 15000;
+        max_cycles = 24000;
         $readmemh("tb/vectors/hash_masks.hex", vec_masks);
         $readmemh("tb/vectors/hash_cases.hex", vec_hash);
         $readmemh("tb/vectors/arbiter.hex", vec_arbiter);

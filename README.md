@@ -41,13 +41,11 @@ in `signoff/pending` with its figure, and the design is not signed off.
 
 These were found by runs or by reading, and stay open:
 
-- Two mutants of the top survive the bench: a comparator bit of one ordering-table entry (a
-  request held for a line one bit away from entry 11's), and bit 1 of a wait counter at tile 2's
-  filter output. Both need longer directed runs. A third, in the load engine's step counter,
-  changes no output that was found.
-- An error event that meets a write of 1 to `ERROR` in the same cycle is not tested at the top.
+- One mutant of the top survives the bench, in the load engine's step counter. With it the
+  counter rests at 18 instead of 0 between loads, and nothing reads the counter while no load
+  runs, so no output changes. The mutant check cannot prove this on the whole top in its time.
 - The tiles' drop of a flit that routes back cannot be reached from the top's ports and is tested
-  only by the tile's own bench.
+  only by the tile's own bench, so the `BEHIND` bits of `ERROR` are never set at the top.
 - The inject buffers' clock-gate enables keep only a few ps of setup at SS after the flow swaps
   the gates to SLVT. An enable from the registered write pointer alone would give margin back.
 - The tile's hold at FF is +4.1 ps against the 8 ps margin asked of repair, and flat timing at
