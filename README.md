@@ -48,21 +48,28 @@ These were found by runs or by reading, and stay open:
 - The top's clock trees come from the stock tree builder, which runs 700 to 800 ps deep along the
   row and puts the clock gates on the tile pins' tree. Buffer chains balance the groups at SS
   only. A trunk of the project's own is the planned cure.
-- The west end is too narrow for its buses, and the top's global route ends with about 1,800
-  congested cells there.
-- Two mutants of the top survive the bench: a comparator bit of one ordering-table entry (a
-  request held for a line one bit away from entry 11's), and bit 1 of a wait counter at tile 2's
-  filter output. Both need longer directed runs. A third, in the load engine's step counter,
-  changes no output that was found.
-- An error event that meets a write of 1 to `ERROR` in the same cycle is not tested at the top.
+- The west end is too narrow for its buses, and the top's global route ends with 2,572
+  overflowing edges there.
+- One mutant of the top survives the bench, in the load engine's step counter. With it the
+  counter rests at 18 instead of 0 between loads, and nothing reads the counter while no load
+  runs, so no output changes. The mutant check cannot prove this on the whole top in its time.
 - The tiles' drop of a flit that routes back cannot be reached from the top's ports and is tested
-  only by the tile's own bench.
+  only by the tile's own bench, so the `BEHIND` bits of `ERROR` are never set at the top.
 - The inject buffers' clock-gate enables keep only a few ps of setup at SS after the flow swaps
   the gates to SLVT. An enable from the registered write pointer alone would give margin back.
 - The tile's hold at FF is +4.1 ps against the 8 ps margin asked of repair, and flat timing at
   the top can read 4 to 6 ps worse inside a block.
 - The routed tile reads 60.4% against the 60% bound of `scripts/check_floorplan.tcl`, because of
   3,525 hold buffers on the scan paths.
+- The interface specification bounds an error bit's setting to 24 `clk` cycles, so the cycle in
+  which an event meets a write of 1 to `ERROR` cannot be seen at the ports, and the bench sweeps
+  every `aclk` edge instead. It does not state what a read returns for an event on the read's own
+  edge; the bench expects the value before the edge.
+- The branch of `rtl/xbar_fifo.sv` that pops before credits start cannot be reached by a partner
+  that keeps the credit rule, and stays uncovered at the top.
+- Tile 0's east output and tile 7's west output have no trace that is sensitive to the
+  arbiters' age counters, and about 166 of 360 modelled counter faults at the east and west
+  outputs between tiles give the same grants.
 
 ## Building
 
