@@ -831,9 +831,14 @@ chain ports, assigned as follows.
 Chains          Registers
 =============== ===============================================================
 4t+3 to 4t      tile ``t`` (0 to 7)
-32 to 34        the top's ``clk`` registers, by location
+32 to 34        the top's ``clk`` registers, in three bands of rows
 35              the top's ``aclk`` registers, in the register block
 =============== ===============================================================
+
+The top's chains enter on the north edge and leave on the south, beside the west end. Each of
+chains 32 to 34 runs east through the upper half of its band of rows and back west through the
+lower half, so that it starts and ends beside its pins. In the first route of the top they hold 2,059, 2,060
+and 2,060 flops, and chain 35 holds 533.
 
 Each clock gate is the kit's ICG cell, whether it is instantiated through the project's clock
 gate wrapper or inserted by synthesis, and its test enable is driven by ``scan_en``. In

@@ -25,9 +25,17 @@ top place_first       top    placement        -595.9    -73,583                 
 top place_fences      top    placement        +19.4     0                                 stand-in
 top place_tile_views  top    placement        -13.2     -119.4    +7.7                    3,437 um2
 top place_routed_tile top    placement        +64.5     0         +9.3                    3,594 um2
+tile rebuild          tile   sign-off         +3.4      0         +4.1     0        0     4,005 um2
+top scan_stitch       top    placement        -267.1    -345.6    -1.1
+top clock_tree 1      top    tree, stock      -640.4    -135,362  -638.7
+top clock_tree 2      top    tree, balanced   -377.8    -12,855   -412.5
+top first_route       top    tree, repaired   -219.5    -14,740   -215.8
+top first_route 2     top    global route     -871.1    -131,433  -268.3   2,572
 ===================== ====== ================ ========= ========= ======== ======== ===== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
-run 16. The top's first two placements used a stand-in abstract of the tile, so their figures are
+run 16. The top's runs from scan_stitch on are flow figures with the scan enable free, which
+counts the scan hops; ``clock_tree 1`` ran on the tile's early views and the rest on its routed
+views. Overflow is the global router's count of overflowing edges. The top's first two placements used a stand-in abstract of the tile, so their figures are
 estimates. Records are in ``runs/tile/`` and ``runs/top/``, and the project's own checks are
 recorded in ``runs/own_checks.rst``.
