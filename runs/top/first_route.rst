@@ -97,3 +97,13 @@ global routes' parasitics put the worst setup at -871.1 ps (TNS
     M6              562178        116536           20.73%             3 /  1 / 125
     M7              693408          9801            1.41%             0 /  2 / 332
     Total          4028489       1149052           28.52%            12 / 14 / 2572
+
+2 Detailed route
+----------------
+
+The detailed router's first round met the overflow: at half way it held
+6,154 violations and had taken 20 minutes on 12 threads, with other runs
+beside it. It was stopped and started again with three rounds at most
+(``DETAILED_ROUTE_END_ITERATION = 3``), so that the top gets a database, a
+GDS and a whole sign-off run in this pass. The violations that remain are
+the routing check's to count.
