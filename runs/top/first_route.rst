@@ -107,3 +107,10 @@ beside it. It was stopped and started again with three rounds at most
 (``DETAILED_ROUTE_END_ITERATION = 3``), so that the top gets a database, a
 GDS and a whole sign-off run in this pass. The violations that remain are
 the routing check's to count.
+
+The three rounds took 75 minutes and left 2,909 violations::
+
+    Completing 100% with 5691 violations.       (round 1)
+    [INFO DRT-0199]   Number of violations = 2909.
+    Total wire length = 661087 um.
+    Total number of vias = 362254.
