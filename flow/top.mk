@@ -74,7 +74,7 @@ $(TOP_KEYS)/route: top-always | $(TOP_RESULTS)/5_1_grt.odb
 	$(call top-key,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_SETTINGS))
 
 $(TOP_KEYS)/final: top-always | $(TOP_RESULTS)/5_route.odb
-	$(call top-key,$(TOP_FINAL_INPUTS),)
+	$(call top-key,$(TOP_FINAL_INPUTS),$(TOP_FINAL_SETTINGS))
 
 $(TOP_KEYS)/views: top-always | $(TOP_RESULTS)/6_final.odb
 	$(call top-key,$(TOP_VIEW_INPUTS),)
@@ -134,9 +134,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route
 	touch $@
 
 # Final database, extraction and the GDS with the tile's merged in, then the
-# top's own reports and picture
+# top's own reports and picture. The flow's drop analysis of VSS stops on
+# the M8 and M9 straps, which the platform gives no resistance (PSM-0021),
+# so it is left out as that of VDD is; sign-off judges both rails.
+TOP_FINAL_SETTINGS := GND_NETS_VOLTAGES=
 $(TOP_RESULTS)/6_final.odb: $(TOP_KEYS)/final
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) $(TOP_FINAL_SETTINGS) do-finish
 	$(TOP_ORFS) do-gds
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_route.tcl RUN_LOG_NAME_STEM=6_report_route
 	klayout -zz -r flow/common/picture.py -rd shapes=$(TOP_REPORTS)/6_route_wires.txt \

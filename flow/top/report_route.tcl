@@ -58,8 +58,8 @@ set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == xbar_tile" *
 foreach corner {slow fast} {
   set times {}
   foreach pin $tile_pins {
-    set path [find_timing_paths -to $pin -scene $corner -path_delay max -unconstrained]
-    lappend times [expr {[get_property $path arrival] * 1e12}]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend times [expr {[dict get $arrival clk $corner] * 1e12}]
   }
   if {[llength $times]} {
     puts $out [format "%-36s %10.1f to %.1f ps" "tile clock pin arrival ($corner)" \

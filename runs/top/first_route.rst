@@ -114,3 +114,35 @@ The three rounds took 75 minutes and left 2,909 violations::
     [INFO DRT-0199]   Number of violations = 2909.
     Total wire length = 661087 um.
     Total number of vias = 362254.
+
+3 Routed top
+------------
+
+The final database was extracted and timed by ``flow/top/report_route.tcl``
+with the functional constraints and the SPEF at each corner
+(``6_route_summary.txt``)::
+
+    worst setup slack (slow)                 -594.6 ps
+    total negative setup (slow)           -139137.9 ps
+    worst hold slack (fast)                  -271.2 ps
+    total negative hold (fast)            -114913.8 ps
+    mean clk arrival (slow)                   788.5 ps
+    mean aclk arrival (slow)                  775.8 ps
+    tile clock pin arrival (slow)             530.5 to 647.7 ps
+    clock tree cells                           1670
+    hold cells                                 6351
+    utilization outside the tiles              31.6 %
+    cells, no fill or taps                    30770
+
+The top's own cells, 30,770, are over the specification's bound of 30,000,
+which counts twice the planned 15,000; the 6,351 hold buffers that repair
+put on the unbalanced trees make the difference. The first attempt at the
+final stage stopped in the flow's own drop analysis of VSS, which meets the
+M8 and M9 straps without resistance::
+
+    [ERROR PSM-0021] Resistance map constains invalid values.
+
+That analysis is now left out for VSS as for VDD, since sign-off judges both
+rails from the bump feed points. ``runs/top/routed.png`` is the routed top:
+the express channel's M6 wires cross every tile inside its band, and the
+ends and channels are dense with clock wiring.

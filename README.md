@@ -7,7 +7,7 @@ row of eight instances of one hardened switch tile with an AXI4-Lite register bl
 engine, two link ends and an express channel at the ends. It is built in ASAP7 with
 OpenROAD-flow-scripts at 1.2 GHz (833 ps at SS, 0.63 V, 100 C). The design is not signed off.
 
-![Top placed around the eight tiles](runs/top/placed.png)
+![Routed top: eight tiles in a row, the express channel on M6 across them](runs/top/routed.png)
 
 ## Targets and results
 
@@ -18,8 +18,8 @@ run that made it and the commit of its inputs. Runs are listed in `runs/index.rs
 |---|---|---|---|
 | Tile setup at SS, with 5% OCV | 0 ps | +3.4 ps (sign-off, routed) | tile `rebuild`, 60e36f8 |
 | Tile hold at FF | 0 ps | +4.1 ps (sign-off, routed) | tile `rebuild`, 60e36f8 |
-| Top setup at SS | 0 ps | -219.5 ps (flow, after the tree and repair) | top `first_route`, 60e36f8 |
-| Top hold at FF | 0 ps | -215.8 ps (flow, after the tree and repair) | top `first_route`, 60e36f8 |
+| Top setup at SS | 0 ps | -594.6 ps (routed, extracted, functional mode) | top `first_route`, f8700b5 |
+| Top hold at FF | 0 ps | -271.2 ps (routed, extracted, functional mode) | top `first_route`, f8700b5 |
 | Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | tile 0.423% at 1 x in both windows; top not measured | tile `rebuild`, 60e36f8 |
 | SLVT share of cells | 28% | 21.4% (tile before detailed route, top placed) | `make check-slvt`, 3479b25 |
 | Through hop | 3 cycles | 2 | bench `+test=latency`, cc06ccb |
@@ -27,7 +27,7 @@ run that made it and the commit of its inputs. Runs are listed in `runs/index.rs
 | Tile flits per cycle | 3.99 | 4.00 | bench `+test=workload`, cc06ccb |
 | Tile cells (planned 27,000) | 54,000 | 22,349 routed, 17,107 synthesized | tile `rebuild`, 60e36f8 |
 | Tile utilization | 52% | 51.5% at the floorplan, 60.4% routed | tile `rebuild`, 60e36f8 |
-| Top cells of its own (planned 15,000) | 30,000 | 27,267 placed before scan and trees | top `place_routed_tile`, 0079b54 |
+| Top cells of its own (planned 15,000) | 30,000 | 30,770 routed, with 6,351 hold buffers | top `first_route`, f8700b5 |
 
 ## Status
 
@@ -36,9 +36,10 @@ are 117.72 by 59.94 um for the tile and 1,113.048 by 72.9 um for the top. An RTL
 freeze needs a reason from a report, a review finding or a failing test, named in its commit.
 
 The tile is routed to GDS and its whole sign-off run gives SIGNOFF PASS (`runs/tile/rebuild.rst`),
-with both power windows within its IR limit. The top has its scan chains, clock trees and a first
-route, and is not signed off: its trees miss timing by about 200 ps and its west end overflows at
-global route (`runs/top/clock_tree.rst`, `runs/top/first_route.rst`). Each miss stands in
+with both power windows within its IR limit. The top has its scan chains, clock trees, a first
+route with 2,909 router violations left after three rounds, and a GDS with the tiles merged. It is
+not signed off: its trees miss timing by some 600 ps at SS and its west end overflows at global
+route (`runs/top/clock_tree.rst`, `runs/top/first_route.rst`). Each miss stands in
 `signoff/pending` with its figure, and the design is not signed off.
 
 ## Known weaknesses
