@@ -18,8 +18,8 @@ run that made it and the commit of its inputs. Runs are listed in `runs/index.rs
 |---|---|---|---|
 | Tile setup at SS, with 5% OCV | 0 ps | +3.4 ps (sign-off, routed) | tile `rebuild`, 60e36f8 |
 | Tile hold at FF | 0 ps | +4.1 ps (sign-off, routed) | tile `rebuild`, 60e36f8 |
-| Top setup at SS | 0 ps | -594.6 ps (routed, extracted, functional mode) | top `first_route`, f8700b5 |
-| Top hold at FF | 0 ps | -271.2 ps (routed, extracted, functional mode) | top `first_route`, f8700b5 |
+| Top setup at SS | 0 ps | -594.6 ps (routed, extracted, functional mode) | top `first_route`, 332e41b |
+| Top hold at FF | 0 ps | -271.2 ps (routed, extracted, functional mode) | top `first_route`, 332e41b |
 | Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | tile 0.423% at 1 x in both windows; top not measured | tile `rebuild`, 60e36f8 |
 | SLVT share of cells | 28% | 21.4% (tile before detailed route, top placed) | `make check-slvt`, 3479b25 |
 | Through hop | 3 cycles | 2 | bench `+test=latency`, cc06ccb |
@@ -27,7 +27,7 @@ run that made it and the commit of its inputs. Runs are listed in `runs/index.rs
 | Tile flits per cycle | 3.99 | 4.00 | bench `+test=workload`, cc06ccb |
 | Tile cells (planned 27,000) | 54,000 | 22,349 routed, 17,107 synthesized | tile `rebuild`, 60e36f8 |
 | Tile utilization | 52% | 51.5% at the floorplan, 60.4% routed | tile `rebuild`, 60e36f8 |
-| Top cells of its own (planned 15,000) | 30,000 | 30,770 routed, with 6,351 hold buffers | top `first_route`, f8700b5 |
+| Top cells of its own (planned 15,000) | 30,000 | 30,770 routed, with 6,351 hold buffers | top `first_route`, 332e41b |
 
 ## Status
 
