@@ -31,6 +31,8 @@ top clock_tree 1      top    tree, stock      -640.4    -135,362  -638.7
 top clock_tree 2      top    tree, balanced   -377.8    -12,855   -412.5
 top first_route       top    tree, repaired   -219.5    -14,740   -215.8
 top first_route 2     top    global route     -871.1    -131,433  -268.3   2,572
+top first_route 3     top    GDS              -594.6    -139,138  -271.2   2,572    2,909 5,161 um2
+top signoff_first     top    sign-off         -645.5              -227.8   2,572    2,940 5,010 um2
 ===================== ====== ================ ========= ========= ======== ======== ===== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later

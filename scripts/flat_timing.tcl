@@ -31,8 +31,9 @@ if {![dict exists $tags $corner] || $mode ni {func shift}} {
 }
 file mkdir $out
 
+set tag [dict get $tags $corner]
 set files [list $tile_run/layout/final.v $top_run/layout/final.v \
-  $tile_run/parasitics/$corner.spef $top_run/parasitics/$corner.spef constraints/top_$mode.sdc]
+  $tile_run/parasitics/$tag.spef $top_run/parasitics/$tag.spef constraints/top_$mode.sdc]
 foreach file $files {
   if {![file readable $file]} {
     fail "cannot read $file"
@@ -42,7 +43,6 @@ foreach file $files {
 # ----------------------------------------------------------------------------
 # Libraries, netlists and parasitics
 # ----------------------------------------------------------------------------
-set tag [dict get $tags $corner]
 set libraries [glob -nocomplain $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_${tag}_nldm_*.lib*]
 set libraries [lsearch -all -inline -not $libraries *FAKE*]
 if {[llength $libraries] < 15} {
@@ -59,11 +59,13 @@ set tiles [get_cells -filter "ref_name == xbar_tile" *]
 if {[llength $tiles] != 8} {
   fail "found [llength $tiles] tile instances, expected 8"
 }
-read_spef $top_run/parasitics/$corner.spef
+read_spef $top_run/parasitics/$tag.spef
 foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $tile_run/parasitics/$corner.spef
+  read_spef -path [get_full_name $tile] $tile_run/parasitics/$tag.spef
 }
 
+# Slack is read and printed in ps.
+set_cmd_units -time ps
 set ::clock_tree_built 1
 read_sdc constraints/top_$mode.sdc
 set_propagated_clock [all_clocks]
@@ -75,12 +77,18 @@ set registers [all_registers]
 set report [open $out/flat_${mode}_${corner}.txt w]
 set verdict PASS
 foreach side {max min} {
-  set path [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1]
-  if {![llength $path]} {
+  set paths [find_timing_paths -from $registers -to $registers -path_delay $side -group_path_count 1]
+  if {![llength $paths]} {
     fail "no register-to-register path found for $side"
   }
-  set slack [expr {[get_property $path slack] * 1e12}]
-  set worst_all [expr {[sta::worst_slack_cmd $side] * 1e12}]
+  set slack ""
+  foreach path $paths {
+    set value [get_property $path slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  set worst_all [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set what [expr {$side eq "max" ? "setup" : "hold"}]
   puts $report [format "%-6s %-8s %-5s register to register %8.1f ps, any path %8.1f ps" \
     $mode $corner $what $slack $worst_all]

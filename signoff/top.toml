@@ -105,6 +105,20 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # ----------------------------------------------------------------------------
+# Unused AXI4-Lite fields
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]",
+          "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "the register block takes every access alike whatever its protection type (interface specification, section 9.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register block answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The bench's workload. The whole run judges the throughput phase, in which

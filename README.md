@@ -18,16 +18,16 @@ run that made it and the commit of its inputs. Runs are listed in `runs/index.rs
 |---|---|---|---|
 | Tile setup at SS, with 5% OCV | 0 ps | +3.4 ps (sign-off, routed) | tile `rebuild`, 60e36f8 |
 | Tile hold at FF | 0 ps | +4.1 ps (sign-off, routed) | tile `rebuild`, 60e36f8 |
-| Top setup at SS | 0 ps | -594.6 ps (routed, extracted, functional mode) | top `first_route`, 332e41b |
-| Top hold at FF | 0 ps | -271.2 ps (routed, extracted, functional mode) | top `first_route`, 332e41b |
-| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | tile 0.423% at 1 x in both windows; top not measured | tile `rebuild`, 60e36f8 |
-| SLVT share of cells | 28% | 21.4% (tile before detailed route, top placed) | `make check-slvt`, 3479b25 |
+| Top setup at SS | 0 ps | -645.5 ps (sign-off, routed; flow report -594.6 ps) | top `signoff_first`, 332e41b |
+| Top hold at FF | 0 ps | -227.8 ps (sign-off, routed; flow report -271.2 ps) | top `signoff_first`, 332e41b |
+| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | summed 5.80% VDD, 5.96% VSS at 1.25 x; top 4.22% and 4.40% at 1 x in the transit window, tile 0.423% | top `signoff_first`, `make check-ir`, 68cc76f |
+| SLVT share of cells | 28% | 20.81% of 209,562 cells, both levels routed | `make check-slvt`, 68cc76f |
 | Through hop | 3 cycles | 2 | bench `+test=latency`, cc06ccb |
 | Core injection to tile output | 4 cycles | 4 | bench `+test=latency`, cc06ccb |
 | Tile flits per cycle | 3.99 | 4.00 | bench `+test=workload`, cc06ccb |
 | Tile cells (planned 27,000) | 54,000 | 22,349 routed, 17,107 synthesized | tile `rebuild`, 60e36f8 |
 | Tile utilization | 52% | 51.5% at the floorplan, 60.4% routed | tile `rebuild`, 60e36f8 |
-| Top cells of its own (planned 15,000) | 30,000 | 30,770 routed, with 6,351 hold buffers | top `first_route`, 332e41b |
+| Top cells of its own (planned 15,000) | 30,000 | 30,770 routed, with 6,351 hold buffers | top `signoff_first`, 332e41b |
 
 ## Status
 
@@ -37,9 +37,10 @@ freeze needs a reason from a report, a review finding or a failing test, named i
 
 The tile is routed to GDS and its whole sign-off run gives SIGNOFF PASS (`runs/tile/rebuild.rst`),
 with both power windows within its IR limit. The top has its scan chains, clock trees, a first
-route with 2,909 router violations left after three rounds, and a GDS with the tiles merged. It is
-not signed off: its trees miss timing by some 600 ps at SS and its west end overflows at global
-route (`runs/top/clock_tree.rst`, `runs/top/first_route.rst`). Each miss stands in
+route with 2,909 router violations left after three rounds, and a GDS with the tiles merged. Its
+whole sign-off run ends SIGNOFF FAIL (`runs/top/signoff_first.rst`): its trees miss timing by some
+600 ps, its west end overflows at global route, and its grid drops 4.2% at the express stage in
+the transit window against 1.6% (`runs/top/clock_tree.rst`, `runs/top/first_route.rst`). Each miss stands in
 `signoff/pending` with its figure, and the design is not signed off.
 
 ## Known weaknesses
