@@ -50,13 +50,19 @@ ci-top: top-early
 # ----------------------------------------------------------------------------
 # Each level is built to GDS and judged whole, then each power window gets
 # its own power and IR run, and the project's checks read what the runs
-# wrote. Each stage reruns only when its inputs' content changed.
+# wrote. Each stage reruns only when its inputs' content changed. A level
+# that fails its run does not stop the rest: the windows and the checks
+# still run, and the target fails at the end.
 .PHONY: signoff signoff-windows
 
 signoff-windows: tile-signoff-transit top-signoff-transit
 
-signoff: tile-signoff top-signoff
-	$(MAKE) --no-print-directory signoff-windows
+signoff:
+	rc=0; \
+	$(MAKE) --no-print-directory -k tile-signoff top-signoff || rc=1; \
+	$(MAKE) --no-print-directory -k signoff-windows || rc=1; \
 	$(MAKE) --no-print-directory -k check-own \
 	  CHECK_IR_TILE_REPORTS="build/signoff/tile/report.json build/signoff/tile-transit/report.json" \
-	  CHECK_IR_TOP_REPORTS="build/signoff/top/report.json build/signoff/top-transit/report.json"
+	  CHECK_IR_TOP_REPORTS="build/signoff/top/report.json build/signoff/top-transit/report.json" || rc=1; \
+	if [ $$rc -ne 0 ]; then echo "make signoff: at least one level or check failed (see above)"; fi; \
+	exit $$rc

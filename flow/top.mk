@@ -120,17 +120,18 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts
 
 # Global route alone first, so that overflow and timing are judged before
 # the detailed route starts.
-# Pin access and the detailed router take 12 threads, pinned so that runs
-# repeat exactly. With the west end's overflow the detailed router's first
+# Pin access and the detailed router take TOP_ROUTE_CORES threads (12),
+# pinned so that runs repeat exactly. With the west end's overflow the detailed router's first
 # round left over 6,000 violations at half way, so it stops after three
 # rounds, which give a database to judge (runs/top/first_route.rst).
 TOP_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=3
+TOP_ROUTE_CORES ?= 12
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/grt
-	$(TOP_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	touch $@
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route
-	$(TOP_ORFS) NUM_CORES=12 $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Final database, extraction and the GDS with the tile's merged in, then the
