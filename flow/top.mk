@@ -45,9 +45,10 @@ TOP_FLOORPLAN_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc 
   $(TOP_VIEWS)/xbar_tile.lef $(TOP_VIEWS)/xbar_tile_ss.lib $(TOP_VIEWS)/xbar_tile_ff.lib
 
 TOP_PLACE_INPUTS := $(TOP_KEYS)/floorplan flow/top/report_place.tcl flow/common/picture.py flow/top/place_common.tcl \
-  flow/top/place_plan.tcl flow/top/place_release.tcl flow/common/scan_stitch.tcl
+  flow/top/place_plan.tcl flow/top/place_release.tcl flow/common/scan_stitch.tcl flow/top/scan_order.tcl
 
-TOP_CTS_INPUTS   := $(TOP_KEYS)/place flow/common/pre_cts.tcl flow/top/post_cts.tcl \
+TOP_CTS_INPUTS   := $(TOP_KEYS)/place flow/common/pre_cts.tcl flow/top/pre_cts.tcl flow/top/clock_trunk.tcl \
+  flow/top/post_cts.tcl flow/top/place_common.tcl \
   flow/top/balance_clocks.tcl
 TOP_GRT_INPUTS   := $(TOP_KEYS)/cts flow/top/pre_global_route.tcl flow/top/global_route.tcl
 TOP_ROUTE_INPUTS := $(TOP_KEYS)/grt
@@ -119,12 +120,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts
 	touch $@
 
 # Global route alone first, so that overflow and timing are judged before
-# the detailed route starts.
-# Pin access and the detailed router take TOP_ROUTE_CORES threads (12),
-# pinned so that runs repeat exactly. With the west end's overflow the detailed router's first
-# round left over 6,000 violations at half way, so it stops after three
-# rounds, which give a database to judge (runs/top/first_route.rst).
-TOP_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=3
+# the detailed route starts. Pin access and the detailed router take
+# TOP_ROUTE_CORES threads (12), pinned so that runs repeat exactly. The
+# detailed router stops after 20 rounds at most, so that a route that does
+# not converge still ends in a database to judge.
+TOP_ROUTE_SETTINGS := DETAILED_ROUTE_END_ITERATION=20
 TOP_ROUTE_CORES ?= 12
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/grt
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt

@@ -1,27 +1,25 @@
 # ============================================================================
 # balance_clocks.tcl
-# Delay at clock gates and at the aclk root after the tree
+# Delay chains at the clock taps, gates and tile pins
 # ============================================================================
 
-# The tree builder puts the clock gates on one tree with the tiles' clock
-# pins, so the gated registers come earlier than the ungated ones, and it
-# leaves the tiles' own registers earlier than the top's. Its aclk tree is
-# built on its own and is much shorter than the clk tree, while the register
-# block's crossings are timed as synchronous paths. All three are evened out
-# here with chains of small buffers, in rounds measured at the slow corner
-# the way the SDC measures the mean arrival:
-#  - each gate's registers are brought to the mean of the ungated registers
-#    of the same clock within 100 um;
+# The trunk reaches every tile pin and group node through the same number
+# of buffers, but the trees below the taps differ in depth, gated registers
+# come later than ungated ones, and aclk has a tree of its own while the
+# register block's crossings are timed as synchronous paths. Chains of small
+# buffers even these out, in rounds measured at the slow corner the way the
+# SDC measures the mean arrival:
+#  - in each group, each gate and the ungated tap, to the latest of them;
+#  - each clk group, at its node, to the latest group of the first round;
 #  - each tile's registers, its pin plus the insertion delay of its view,
-#    are brought to the mean of the top's clk registers;
-#  - the aclk registers are brought to the mean of the clk registers of the
-#    west end.
+#    to the mean of the top's clk registers;
+#  - the aclk registers to the mean of the west end's clk registers.
 
 # The mean arrival is measured with the procedures that the SDC reads.
 source /opt/signoff/sdc.tcl
 
 set ::balance_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set balance_step 18.0
+set ::balance_step 18.0
 
 # Latency of every register at the slow corner in ps, by instance
 proc clock_arrivals {} {
@@ -74,7 +72,7 @@ proc x_of {inst} {
   return [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
 }
 
-# Registers below a net, through the tree's buffers and inverters
+# Registers below a net, through the tree's buffers, inverters and gates
 proc registers_below {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -82,13 +80,35 @@ proc registers_below {net} {
       continue
     }
     set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match SDFH* [$master getName]]} {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DHL|DLL)} $name]} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB|ICG)} $name]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[registers_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock gates below a net, through the tree's buffers
+proc gates_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[gates_below [$output getNet]]
         }
       }
     }
@@ -133,40 +153,33 @@ proc delay_chain {name net loads count near} {
   }
 }
 
-# ----------------------------------------------------------------------------
-# Gates and their registers
-# ----------------------------------------------------------------------------
-set block [ord::get_db_block]
-set gates {}
-set gated {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set registers [registers_below [[$inst findITerm GCLK] getNet]]
-    if {[llength $registers]} {
-      dict set gates $inst $registers
-      foreach register $registers {
-        dict set gated $register 1
-      }
-    }
-  }
+proc chain_count {gap} {
+  return [expr {int(round($gap / $::balance_step))}]
 }
 
-# Ungated registers of each clock, with their x
-set clock_of {}
-foreach clock {clk aclk} {
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    dict set clock_of $inst $clock
+proc fresh_arrivals {} {
+  estimate_parasitics -placement
+  return [clock_arrivals]
+}
+
+# ----------------------------------------------------------------------------
+# Taps, groups and tiles
+# ----------------------------------------------------------------------------
+# Group nodes and taps are named by clock_trunk.tcl: clk_tap_GROUP_gates and
+# clk_tap_GROUP_registers below the node of each group, and aclk_tap_* below
+# the aclk root.
+set block [ord::get_db_block]
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk_tap_(.+)|aclk_tap)_(gates|registers)$} [$inst getName] -> prefix group kind]} {
+    if {$group eq ""} {
+      set group aclk
+    }
+    dict set groups $group $kind $inst
   }
 }
-set tile_west ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set x [ord::dbu_to_microns [[$inst getBBox] xMin]]
-    if {$tile_west eq "" || $x < $tile_west} {
-      set tile_west $x
-    }
-  }
+if {![dict exists $groups west] || ![dict exists $groups aclk]} {
+  utl::error FLW 978 "clock taps of the west end or aclk not found"
 }
 
 set tiles {}
@@ -178,51 +191,111 @@ foreach inst [$block getInsts] {
 set insertion [view_insertion]
 utl::info FLW 974 [format "tile insertion delay in the slow view %.1f ps" $insertion]
 
+# The last buffer of the trunk edge to a group, which drives its taps
+proc group_node {group} {
+  set node ""
+  set last -1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clk_group_${group}_(\\d+)\$" [$inst getName] -> index] && $index > $last} {
+      set node $inst
+      set last $index
+    }
+  }
+  if {$node eq ""} {
+    utl::error FLW 979 "no trunk node for clk group $group"
+  }
+  return $node
+}
+
+proc group_registers {taps} {
+  set found {}
+  dict for {kind tap} $taps {
+    lappend found {*}[registers_below [[$tap findITerm Y] getNet]]
+  }
+  return $found
+}
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set arrivals [clock_arrivals]
   set added 0
   set chains 0
 
-  # clock gates
-  dict for {gate registers} $gates {
-    set clock [dict get $clock_of [lindex $registers 0]]
-    set near {}
-    dict for {inst name} $clock_of {
-      if {$name eq $clock && ![dict exists $gated $inst] && abs([x_of $inst] - [x_of $gate]) < 100} {
-        lappend near $inst
+  # Branches of each group: every gate and the ungated tap are brought to
+  # the group's latest branch, once, since a group chain moves them alike
+  set arrivals [fresh_arrivals]
+  dict for {group taps} [expr {$round == 0 ? $groups : {}}] {
+    set branches {}
+    if {[dict exists $taps gates]} {
+      foreach gate [gates_below [[[dict get $taps gates] findITerm Y] getNet]] {
+        set registers [registers_below [[$gate findITerm GCLK] getNet]]
+        if {[llength $registers]} {
+          lappend branches [list [$gate findITerm CLK] [mean_arrival $arrivals $registers] $gate]
+        }
       }
     }
-    if {![llength $near]} {
+    if {[dict exists $taps registers]} {
+      set tap [dict get $taps registers]
+      set registers [registers_below [[$tap findITerm Y] getNet]]
+      if {[llength $registers]} {
+        lappend branches [list [$tap findITerm A] [mean_arrival $arrivals $registers] $tap]
+      }
+    }
+    if {![llength $branches]} {
       continue
     }
-    set gap [expr {[mean_arrival $arrivals $near] - [mean_arrival $arrivals $registers]}]
-    set count [expr {int(round($gap / $balance_step))}]
-    if {$count > 0} {
-      set clock_pin [$gate findITerm CLK]
-      delay_chain gate_balance_${round}_[incr chains] [$clock_pin getNet] [list $clock_pin] $count $gate
-      incr added $count
-      if {$round == 0} {
-        utl::info FLW 970 [format "%-48s %6.1f ps early, %d buffers" [$gate getName] $gap $count]
+    set latest [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 1}]]
+    foreach branch $branches {
+      lassign $branch pin mean near
+      set count [chain_count [expr {$latest - $mean}]]
+      if {$count > 0} {
+        delay_chain branch_balance_${round}_[incr chains] [$pin getNet] [list $pin] $count $near
+        incr added $count
       }
     }
   }
 
+  # clk groups against the latest group
+  set arrivals [fresh_arrivals]
+  set means {}
+  dict for {group taps} $groups {
+    if {$group ne "aclk"} {
+      dict set means $group [mean_arrival $arrivals [group_registers $taps]]
+    }
+  }
+  # The target is the latest group of the first round. Raised in later
+  # rounds by a chain's overshoot, it would lift every group again.
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  dict for {group mean} $means {
+    set count [chain_count [expr {$latest - $mean}]]
+    if {$round == 0} {
+      utl::info FLW 970 [format "clk group %-10s %6.1f ps early, %d buffers" $group [expr {$latest - $mean}] [expr {max(0, $count)}]]
+    }
+    if {$count > 0} {
+      set node [group_node $group]
+      set node_net [[$node findITerm Y] getNet]
+      set loads [lsearch -all -inline -not -exact [$node_net getITerms] [$node findITerm Y]]
+      delay_chain group_balance_${round}_[incr chains] $node_net $loads $count $node
+      incr added $count
+    }
+  }
+
   # tiles against the top's clk registers
+  set arrivals [fresh_arrivals]
   set top_clk {}
-  dict for {inst name} $clock_of {
-    if {$name eq "clk"} {
-      lappend top_clk $inst
+  dict for {group taps} $groups {
+    if {$group ne "aclk"} {
+      lappend top_clk {*}[group_registers $taps]
     }
   }
   set mean_clk [mean_arrival $arrivals $top_clk]
   set pins [tile_arrivals]
   foreach tile $tiles {
     set gap [expr {$mean_clk - $insertion - [dict get $pins $tile]}]
-    set count [expr {int(round($gap / $balance_step))}]
+    set count [chain_count $gap]
     if {$round == 0} {
       utl::info FLW 975 [format "%-28s %6.1f ps early, %d buffers" [$tile getName] $gap [expr {max(0, $count)}]]
     }
@@ -235,17 +308,11 @@ for {set round 0} {$round < 3} {incr round} {
   }
 
   # aclk against the west end's clk registers
-  set west_clk {}
-  set all_aclk {}
-  dict for {inst name} $clock_of {
-    if {$name eq "clk" && [x_of $inst] < $tile_west} {
-      lappend west_clk $inst
-    } elseif {$name eq "aclk"} {
-      lappend all_aclk $inst
-    }
-  }
+  set arrivals [fresh_arrivals]
+  set west_clk [group_registers [dict get $groups west]]
+  set all_aclk [group_registers [dict get $groups aclk]]
   set gap [expr {[mean_arrival $arrivals $west_clk] - [mean_arrival $arrivals $all_aclk]}]
-  set count [expr {int(round($gap / $balance_step))}]
+  set count [chain_count $gap]
   utl::info FLW 971 [format "round %d: aclk %.1f ps early against the west end's clk registers" $round $gap]
   if {$count > 0} {
     set root [[$block findBTerm aclk] getNet]

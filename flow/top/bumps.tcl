@@ -4,8 +4,10 @@
 # ============================================================================
 
 # VDD and VSS bumps share one 50 um grid, alternating along every row and
-# column, in two rows centred on the die. A bump feeds the straps of its own
-# rail that lie under its 16 um pad, so each such strap is one source point.
+# column. The grid is centred on the die and holds as many rows and columns
+# as fit whole pads, so no die edge lies more than 33 um from a bump centre.
+# A bump feeds the straps of its own rail that lie under its 16 um pad, so
+# each such strap is one source point.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 
@@ -13,8 +15,8 @@ set bump_pitch [ord::microns_to_dbu 50.0]
 set bump_half  [ord::microns_to_dbu 8.0]
 set die_width  [expr {[$die xMax] - [$die xMin]}]
 set die_height [expr {[$die yMax] - [$die yMin]}]
-set columns    [expr {int($die_width / $bump_pitch)}]
-set rows       2
+set columns    [expr {int(($die_width - 2 * $bump_half) / $bump_pitch) + 1}]
+set rows       [expr {int(($die_height - 2 * $bump_half) / $bump_pitch) + 1}]
 set first_x    [expr {[$die xMin] + ($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set first_y    [expr {[$die yMin] + ($die_height - ($rows - 1) * $bump_pitch) / 2}]
 

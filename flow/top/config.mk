@@ -60,13 +60,14 @@ export ADDER_MAP_FILE :=
 # Tiles sit west to east on a pitch that keeps their M5 tracks and sites on
 # the top's grid (0.432 um) with a channel of at most 12 um. The west end
 # holds the register block, the load engine and the west link end (1,650 um2
-# synthesized), the east end the east link end (1,080 um2). Both are sized to
-# about 45% over the core height when placed, plus the tile halo and a strip
-# for the port buffers, so that scan flops (+12%), the clock tree and timing
-# repair (+10 points) end near 60%.
+# synthesized), the east end the east link end (1,080 um2). Every wide bus of
+# the west end (both link directions, tile 0's flits, the express channel and
+# the mask chain) leaves it past tile 0's west edge, and at 51.84 um wide its
+# global route kept 2,572 overflowing edges. At 88.56 um it holds its cells at
+# about 30% and the die comes to about 1,150 um, as planned.
 export TOP_TILE_COUNT   = 8
 export TOP_CHANNEL_MAX  = 12.0
-export TOP_WEST_END     = 51.84
+export TOP_WEST_END     = 88.56
 export TOP_EAST_END     = 36.288
 export TOP_ROW_MARGIN   = 6.48
 export TOP_CORE_INSET_X = 1.08
@@ -121,12 +122,13 @@ export TOP_ERROR_CHAIN       = error_chain*
 # ----------------------------------------------------------------------------
 # Clock trees and repair
 # ----------------------------------------------------------------------------
-# The tree builder reads the tile's insertion delay from its timing view and
-# clocks the tile pins that much earlier than the top's registers. The port
-# budgets count from the mean clock arrival, so repair waits for the hook,
-# which reads the constraints again on the built trees.
-export PRE_CTS_TCL            = $(TOP_ROOT)/flow/common/pre_cts.tcl
+# clk runs on the top's own trunk, with repeaters at most TOP_TRUNK_SPAN um
+# apart, and the tree builder builds only below its taps. The port budgets
+# count from the mean clock arrival, so repair waits for the hook, which
+# evens out the taps and reads the constraints again on the built trees.
+export PRE_CTS_TCL            = $(TOP_ROOT)/flow/top/pre_cts.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export TOP_TRUNK_SPAN         = 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/top/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 8

@@ -1,24 +1,53 @@
 # ============================================================================
 # global_route.tcl
-# Global route of the top, run in place of the stock stage
+# Global route and repair of the top, run in place of the stock stage
 # ============================================================================
 
-# The stock stage stops on the west end's overflow (GRT-0116) in its later
-# incremental routes even when the first is let through, so the top routes
-# globally here: capacities and rules from the hook, one route with its
-# overflow allowed, then the database for the detailed router. Repair on
-# the global routes is left out in this pass, since it cannot recover the
-# clock structure's 200 ps (runs/top/first_route.rst).
+# The stock stage stops in its incremental routes (GRT-0116) when any
+# overflow is left, so the top routes globally here with its overflow
+# allowed, then repairs on the global routes and routes the changes again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+puts "Before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+puts "After repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

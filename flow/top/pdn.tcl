@@ -13,21 +13,40 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# Tile centre line
+# ----------------------------------------------------------------------------
+# The drop analysis draws a tile's whole current at the middle of each of its
+# M6 supply pins, so every tile gets a VSS and VDD pair of M7 straps astride
+# its centre line. The tile pitch is twelve M7 pitches, so the offset taken
+# from the first tile holds for all of them.
+set block       [ord::get_db_block]
+set dbu         [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xbar_tile"} {
+    set first_tile $inst
+    break
+  }
+}
+set tile_centre [expr {([[$first_tile getBBox] xMin] + [[$first_tile getBBox] xMax]) / 2.0 / $dbu}]
+set core_left   [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m7_offset   [expr {fmod($tile_centre - 0.308 - $core_left, 10.8)}]
+
+# ----------------------------------------------------------------------------
 # Standard-cell grid and mesh
 # ----------------------------------------------------------------------------
-# Rails, M5 and M6 as in the tile. M7 straps cross the tiles and land on the
-# tile's M6 supply pins; M8 and M9 carry power only, so they are wide and
-# dense, with two straps of each rail under every 16 um bump.
+# M5 runs at half the tile's pitch so that no M2 rail segment is longer than
+# 2.7 um, which the clock buffers in the channels need. M8 and M9 carry power
+# only and are at their widest (2.0 um) and closest (1.0 um) spacing.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch 8.00  -offset 1.000 \
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 10.80 -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 1.000 \
   -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch 8.00  -offset 1.000 \
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 1.000 \
   -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}

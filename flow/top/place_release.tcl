@@ -26,3 +26,4 @@ foreach inst [cells_matching {*express_repeater*}] {
 # Scan chains of the top's own registers
 # ----------------------------------------------------------------------------
 source $::env(TOP_SCAN_STITCH_TCL)
+source [file join [file dirname [info script]] scan_order.tcl]

@@ -32,8 +32,10 @@ run that made it and the commit of its inputs. Runs are listed in `runs/index.rs
 ## Status
 
 The RTL is frozen at commit d652255 (declared at the commit that adds this line). The outlines
-are 117.72 by 59.94 um for the tile and 1,113.048 by 72.9 um for the top. An RTL change after the
-freeze needs a reason from a report, a review finding or a failing test, named in its commit.
+are 117.72 by 59.94 um for the tile and 1,149.768 by 72.9 um for the top. The top's outline was
+1,113.048 um wide at the freeze and grew with its west end, a floorplan change
+(`runs/top/clock_trunk.rst`). An RTL change after the freeze needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 The tile is routed to GDS and its whole sign-off run gives SIGNOFF PASS (`runs/tile/rebuild.rst`),
 with both power windows within its IR limit. The top has its scan chains, clock trees, a first
@@ -47,11 +49,12 @@ the transit window against 1.6% (`runs/top/clock_tree.rst`, `runs/top/first_rout
 
 These were found by runs or by reading, and stay open:
 
-- The top's clock trees come from the stock tree builder, which runs 700 to 800 ps deep along the
-  row and puts the clock gates on the tile pins' tree. Buffer chains balance the groups at SS
-  only. A trunk of the project's own is the planned cure.
-- The west end is too narrow for its buses, and the top's global route ends with 2,572
-  overflowing edges there.
+- The top's clk trunk (`flow/top/clock_trunk.tcl`) reaches every tile pin through equal branches,
+  but the register groups, the tile pins and aclk are evened out by chains of BUFx2 measured at SS
+  only, and the trunk's mean arrival is still near 600 ps at SS (`runs/top/clock_trunk.rst`).
+- The top's power grid puts a pair of M7 straps on each tile's centre line, because the sign-off's
+  drop analysis draws a tile's whole current at the middle of each of its M6 supply pins. The
+  tile draws it along those pins, so the top's figure at the tiles reads high.
 - One mutant of the top survives the bench, in the load engine's step counter. With it the
   counter rests at 18 instead of 0 between loads, and nothing reads the counter while no load
   runs, so no output changes. The mutant check cannot prove this on the whole top in its time.
