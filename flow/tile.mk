@@ -10,7 +10,10 @@ TILE_VIEWS    := $(TILE_BUILD)/views
 
 include flow/tile/dont_use.mk
 
-TILE_ORFS      = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own make runs its steps one at a time (-j1): its do- targets
+# carry no dependencies between them, so a -j from above would start them
+# together.
+TILE_ORFS      = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
                  WORK_HOME=$(abspath $(TILE_BUILD)) \
                  NUM_CORES=8 \

@@ -16,7 +16,10 @@ TOP_SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # list is replaced whole, so it is given here on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own make runs its steps one at a time (-j1): its do- targets
+# carry no dependencies between them, so a -j from above would start them
+# together.
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
   TOP_TILE_VIEWS=$(CURDIR)/$(TOP_VIEWS) \
