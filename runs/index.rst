@@ -33,11 +33,18 @@ top first_route       top    tree, repaired   -219.5    -14,740   -215.8
 top first_route 2     top    global route     -871.1    -131,433  -268.3   2,572
 top first_route 3     top    GDS              -594.6    -139,138  -271.2   2,572    2,909 5,161 um2
 top signoff_first     top    sign-off         -645.5              -227.8   2,572    2,940 5,010 um2
+top clock_trunk 1     top    tree, repaired   -104.0    -4,196    -13.3
+top clock_trunk 2     top    tree, repaired   -117.4    -3,128    -11.6
+top clock_trunk 3     top    global route     -240.3    -11,733   -29.8    12
+top signoff_second    top    sign-off         -330.0              -25.6    12       0     4,640 um2
 ===================== ====== ================ ========= ========= ======== ======== ===== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
 run 16. The top's runs from scan_stitch on are flow figures with the scan enable free, which
 counts the scan hops; ``clock_tree 1`` ran on the tile's early views and the rest on its routed
-views. Overflow is the global router's count of overflowing edges. The top's first two placements used a stand-in abstract of the tile, so their figures are
+views. From ``clock_trunk 1`` on, the top has its own clk trunk and the wider west end; ``clock_trunk
+2`` adds the scan order and ``clock_trunk 3`` the new grid, the shift-period setup into SI and the
+repair on the global routes. ``signoff_second`` ran from a clean checkout by ``make -j2 signoff``,
+and its power grid study is ``runs/top/power_grid.rst``. Overflow is the global router's count of overflowing edges. The top's first two placements used a stand-in abstract of the tile, so their figures are
 estimates. Records are in ``runs/tile/`` and ``runs/top/``, and the project's own checks are
 recorded in ``runs/own_checks.rst``.

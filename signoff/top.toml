@@ -4,6 +4,7 @@
 # ============================================================================
 
 include  = ["signoff/top.limits.toml", "signoff/top_bumps.toml"]
+name     = "top-$window"
 design   = "designs/top.json"
 patience = 4
 
@@ -17,7 +18,8 @@ scheme = "static"
 from   = ["quadrant_id"]
 reason = "strap of the quadrant's number, static while the core domain is out of reset"
 
-# the tile's abstract, as written by flow/tile.mk
+# the tile's abstract, as written by flow/tile.mk, and the power window,
+# which names the run so that a pending row can hold one window alone
 [vars]
 tile_views = "build/tile/views"
 window     = "throughput"

@@ -68,52 +68,36 @@ proc driver_of {net} {
   utl::error FLW 976 "net [$net getName] has no driver"
 }
 
-proc x_of {inst} {
-  return [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+# Cells below a net whose master matches stop, through those that match pass
+proc cells_below {net stop pass} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[regexp $stop $name]} {
+      lappend found $inst
+    } elseif {[regexp $pass $name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[cells_below [$output getNet] $stop $pass]
+        }
+      }
+    }
+  }
+  return $found
 }
 
 # Registers below a net, through the tree's buffers, inverters and gates
 proc registers_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|DHL|DLL)} $name]} {
-      lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB|ICG)} $name]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[registers_below [$output getNet]]
-        }
-      }
-    }
-  }
-  return $found
+  return [cells_below $net {^(SDF|DFF|DHL|DLL)} {^(BUF|INV|HB|ICG)}]
 }
 
 # Clock gates below a net, through the tree's buffers
 proc gates_below {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {[string match ICG* $name]} {
-      lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $name]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[gates_below [$output getNet]]
-        }
-      }
-    }
-  }
-  return $found
+  return [cells_below $net {^ICG} {^(BUF|INV|HB)}]
 }
 
 # Mean latency of the registers that have one

@@ -81,17 +81,30 @@ each chain's first and last flop::
 ---------
 
 The table gives the flow's figures after the tree (placement parasitics)
-and at global route (global-route parasitics).
+and at global route (global-route parasitics). From the fifth row on, the
+top has the grid of ``power_grid.rst``, setup into SI is timed at the shift
+period, and the group balance keeps the first round's target.
 
-==================================  =========  =========  ========  ============
-Run                                 Setup WNS  Hold WNS   TNS       Hold buffers
-==================================  =========  =========  ========  ============
-stock trees, after repair           -219.5 ps  -215.8 ps  -14,740   6,351
-trunk trial 2, old floorplan        -132.1 ps  -265.8 ps  -3,612    5,854
-trunk, west end 88.56, after repair -104.0 ps  -13.3 ps   -4,196    5,230
-and scan order, after repair        -117.4 ps  -11.6 ps   -3,128    957
-trunk, global route, no repair      -320.5 ps  -44.1 ps   -76,773
-==================================  =========  =========  ========  ============
+=======================================  =========  =========  ========  ============
+Run                                      Setup WNS  Hold WNS   TNS       Hold buffers
+=======================================  =========  =========  ========  ============
+stock trees, after repair                -219.5 ps  -215.8 ps  -14,740   6,351
+trunk trial 2, old floorplan             -132.1 ps  -265.8 ps  -3,612    5,854
+trunk, west end 88.56, after repair      -104.0 ps  -13.3 ps   -4,196    5,230
+and scan order, after repair             -117.4 ps  -11.6 ps   -3,128    957
+trunk, global route, no repair           -320.5 ps  -44.1 ps   -76,773
+new grid, after repair                   -1.6 ps    -13.6 ps   -2.5
+new grid, global route, before repair    -285.7 ps  -50.1 ps   -89,888
+new grid, global route, after repair     -240.3 ps  -29.8 ps   -11,733   315
+=======================================  =========  =========  ========  ============
+
+The rounds of the balance first raised their own target: each round's
+overshoot made a new latest group, and the mean clk arrival rose to 672 ps
+at SS. With the target of the first round kept, it ended at 589 ps. On the
+tree of the run before, measured in a session of its own after repair, the
+mean arrival of every clk group (west end, west skid, east end, east skid,
+channels) lay within 12 ps of the mean of all clk registers at both SS
+(752 ps) and FF (499 ps), and aclk 38 ps after it at SS.
 
 At global route the worst paths were the express channel's spans, where a
 BUFx4f repeater drives a tile's width of M6 in about 210 ps at SS, and the
@@ -101,3 +114,28 @@ routes and routes the changes again. Its first run with the scan order
 spent its repair on the longest scan hops, which cross the row and cannot
 meet 833 ps; the flow constraints now time setup into SI at twelve clk
 periods, as the shift mode does at 10 ns, and keep its hold check.
+
+5 Express repeaters
+-------------------
+
+After the repair on the global routes the express channel still missed by
+240 ps. Repair had removed repeaters from the spans and buffered near the
+drivers instead, which left single nets of about 300 um routed low::
+
+    1   56.4   19.4   60.8  820.5 v u_express_east_middle/wire8470/Y (BUFx12f_ASAP7_75t_SL)
+    1   14.7   51.8  333.5 1154.0 v u_express_east_middle/express_repeater419/Y (BUFx12f_ASAP7_75t_SL)
+
+A trial run, from placement to global route, made the repeaters BUFx12f
+and kept the spans between them untouched to the end, with the repeaters
+free to be resized and the nets that enter and leave the channels'
+columns free to repair. A first attempt that kept the repeaters untouched
+as well stopped repair before the tree::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_express_east_middle/express_repeater124/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net eastbound_flit\[127\]
+
+The trial's global route ended at -218.4 ps setup and -10.0 ps hold after
+repair, against -240.3 and -29.8 ps, but with a setup TNS of -17,620 ps
+against -11,733 ps and 426 overflowing edges against 12, most of them in
+the west end. It was not taken into the flow; the sign-off run of
+``signoff_second.rst`` has the repair's removed repeaters.

@@ -16,18 +16,18 @@ run that made it and the commit of its inputs. Runs are listed in `runs/index.rs
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile setup at SS, with 5% OCV | 0 ps | +3.4 ps (sign-off, routed) | tile `rebuild`, 60e36f8 |
-| Tile hold at FF | 0 ps | +4.1 ps (sign-off, routed) | tile `rebuild`, 60e36f8 |
-| Top setup at SS | 0 ps | -645.5 ps (sign-off, routed; flow report -594.6 ps) | top `signoff_first`, 332e41b |
-| Top hold at FF | 0 ps | -227.8 ps (sign-off, routed; flow report -271.2 ps) | top `signoff_first`, 332e41b |
-| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | summed 5.80% VDD, 5.96% VSS at 1.25 x; top 4.22% and 4.40% at 1 x in the transit window, tile 0.423% | top `signoff_first`, `make check-ir`, 68cc76f |
-| SLVT share of cells | 28% | 20.81% of 209,562 cells, both levels routed | `make check-slvt`, 68cc76f |
+| Tile setup at SS, with 5% OCV | 0 ps | +3.4 ps (sign-off, routed) | `make signoff` from a clean checkout, f30229a |
+| Tile hold at FF | 0 ps | +4.1 ps (sign-off, routed) | `make signoff` from a clean checkout, f30229a |
+| Top setup at SS | 0 ps | -330.0 ps on one scan hop, -164.6 ps on the express channel (sign-off, routed) | top `signoff_second`, f30229a |
+| Top hold at FF | 0 ps | -25.6 ps (sign-off, routed; -34.7 ps at SS) | top `signoff_second`, f30229a |
+| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | summed 2.46% VDD, 2.54% VSS at 1.25 x; top 1.55% and 1.66% at 1 x in the transit window, 1.49% and 1.31% in the throughput window; tile 0.423% | top `signoff_second`, `make check-ir`, f30229a |
+| SLVT share of cells | 28% | 21.34% of 205,133 cells, both levels routed | `make check-slvt`, f30229a |
 | Through hop | 3 cycles | 2 | bench `+test=latency`, cc06ccb |
 | Core injection to tile output | 4 cycles | 4 | bench `+test=latency`, cc06ccb |
 | Tile flits per cycle | 3.99 | 4.00 | bench `+test=workload`, cc06ccb |
-| Tile cells (planned 27,000) | 54,000 | 22,349 routed, 17,107 synthesized | tile `rebuild`, 60e36f8 |
-| Tile utilization | 52% | 51.5% at the floorplan, 60.4% routed | tile `rebuild`, 60e36f8 |
-| Top cells of its own (planned 15,000) | 30,000 | 30,770 routed, with 6,351 hold buffers | top `signoff_first`, 332e41b |
+| Tile cells (planned 27,000) | 54,000 | 22,349 routed, 17,107 synthesized | tile `rebuild`, 60e36f8; same at f30229a |
+| Tile utilization | 52% | 51.5% at the floorplan, 60.4% routed | tile `rebuild`, 60e36f8; same at f30229a |
+| Top cells of its own (planned 15,000) | 30,000 | 26,341 placed with 1,262 hold cells; 14,981 without buffers and ties | top `signoff_second`, f30229a |
 
 ## Status
 
@@ -37,13 +37,13 @@ are 117.72 by 59.94 um for the tile and 1,149.768 by 72.9 um for the top. The to
 (`runs/top/clock_trunk.rst`). An RTL change after the freeze needs a reason from a report, a
 review finding or a failing test, named in its commit.
 
-The tile is routed to GDS and its whole sign-off run gives SIGNOFF PASS (`runs/tile/rebuild.rst`),
-with both power windows within its IR limit. The top has its scan chains, clock trees, a first
-route with 2,909 router violations left after three rounds, and a GDS with the tiles merged. Its
-whole sign-off run ends SIGNOFF FAIL (`runs/top/signoff_first.rst`): its trees miss timing by some
-600 ps, its west end overflows at global route, and its grid drops 4.2% at the express stage in
-the transit window against 1.6% (`runs/top/clock_tree.rst`, `runs/top/first_route.rst`). Each miss stands in
-`signoff/pending` with its figure, and the design is not signed off.
+`make -j2 signoff` has run from a clean checkout of f30229a to both levels' GDS, their whole
+sign-off runs, the transit windows and the own checks (`runs/top/signoff_second.rst`). The tile
+gives SIGNOFF PASS, with both power windows within its IR limit. The top routes with no router
+violation and passes DRC, LVS and IR in the throughput window, and its run ends SIGNOFF FAIL on
+timing, clocks and slew: one scan hop across the row, the express channel's spans, ports fed
+straight into the tiles, and the error chain's clock slew. Every miss stands in `signoff/pending`
+with its figure, and the design is not signed off.
 
 ## Known weaknesses
 
@@ -52,6 +52,12 @@ These were found by runs or by reading, and stay open:
 - The top's clk trunk (`flow/top/clock_trunk.tcl`) reaches every tile pin through equal branches,
   but the register groups, the tile pins and aclk are evened out by chains of BUFx2 measured at SS
   only, and the trunk's mean arrival is still near 600 ps at SS (`runs/top/clock_trunk.rst`).
+- The top's scan chains run from the west end to the east end and back, so two hops a chain
+  cross the row. Sign-off keeps the scan input's setup check in func with scan_en at 0, and one
+  such hop misses by 330 ps at SS.
+- Repair on the top's global routes removes express repeaters and leaves spans of about 300 um,
+  whose slew reaches 0.893 ns. Keeping the spans untouched was tried on the global route only
+  (`runs/top/clock_trunk.rst`, section 5) and is not in the flow.
 - The top's power grid puts a pair of M7 straps on each tile's centre line, because the sign-off's
   drop analysis draws a tile's whole current at the middle of each of its M6 supply pins. The
   tile draws it along those pins, so the top's figure at the tiles reads high.
@@ -91,7 +97,7 @@ KLayout. `make model` also needs rumur (Debian package `rumur`).
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-abstract`, `make top-views` | each level to GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make tile-signoff`, `make top-signoff` | the whole sign-off run of a level |
-| `make signoff` | both levels from a clean checkout to GDS, their whole sign-off runs, the transit power window of each, and the project's own checks |
+| `make -j2 signoff` | both levels from a clean checkout to GDS, their whole sign-off runs, the transit power window of each, and the project's own checks; a level that fails does not stop the rest, and the target fails at the end |
 | `make check-own` | the project's own checks (reset X, scan shift, SLVT, level figures, summed IR, flat timing) |
 
 `build/` is made by the flow and is not part of the repository.
