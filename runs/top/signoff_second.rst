@@ -38,6 +38,14 @@ remove the row"); the rows are removed. The configuration's name now
 carries the power window (``top-throughput``, ``top-transit``), so that the
 transit window's one miss stands in a row of its own.
 
+With those rows gone, the top's configuration was run again on the same
+database at 16159c9 with ``--record``, which wrote the top's first row to
+``runs/signoff.csv``. Its only failure was the pending row for that record,
+which is now removed, so that every item that fails stands in a row::
+
+    SIGNOFF FAIL top-throughput (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PARTIAL top-transit (not signed off): 1 passed; open: ir
+
 The table compares the two whole runs of the top, at SS for setup and FF
 for hold unless noted.
 
