@@ -70,6 +70,74 @@ remove_fillers
 global_route -start_incremental
 set cells_before [snapshot]
 
+# Slew: the driver of each net with a pin over the limit takes the next
+# size of its own family and threshold voltage, by database edit, for the
+# same reason as the hold pads below. A driver already at its largest size,
+# or a register, is reported and left.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc next_size {master} {
+  if {![regexp {^([A-Z0-9]+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$master getName] -> family size fast suffix]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach candidate [[$master getLib] getMasters] {
+    if {[regexp {^([A-Z0-9]+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} [$candidate getName] -> other other_size other_fast other_suffix]
+        && $other eq $family && $other_suffix eq $suffix && $other_size > $size
+        && ($best eq "" || $other_size < $best_size)} {
+      set best $candidate
+      set best_size $other_size
+    }
+  }
+  return $best
+}
+set upsized 0
+set left {}
+for {set round 0} {$round < 4} {incr round} {
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+      dict set left $name 1
+      continue
+    }
+    set bigger [next_size [$inst getMaster]]
+    if {$bigger eq ""} {
+      dict set left $name 1
+      continue
+    }
+    $inst swapMaster $bigger
+    incr changed
+  }
+  incr upsized $changed
+  utl::info FLW 994 "ECO slew round $round: $changed drivers upsized"
+  if {$changed == 0} {
+    break
+  }
+}
+utl::info FLW 995 "ECO slew: $upsized drivers upsized, [dict size $left] left at their largest size or registers"
+
 # The resizer's repairs crashed in two of three sessions on the extracted
 # parasitics (SIGSEGV in the hold repair, SIGABRT in the slew repair), and
 # the hold repair stopped on the first port fed straight into a tile for its
@@ -78,6 +146,42 @@ set cells_before [snapshot]
 # endpoint, one a round, put in by database edits, while setup keeps 60 ps
 # in hand for the cell's own delay at SS.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# With both corners loaded, the port budgets count from the register
+# nearest the mean at both corners together. Sign-off loads one corner at a
+# time and counts from the register nearest the mean at that corner, which
+# at FF read the ports into the tiles 10.5 ps worse than this stage did.
+# The difference at the fast corner is added to the margin of every path
+# from an input port.
+proc reference_offset {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [dict get $means $corner]
+  set nearest ""
+  dict for {pin corners} $pins {
+    if {[dict exists $corners $corner]} {
+      set time [dict get $corners $corner]
+      if {$nearest eq "" || abs($time - $mean) < abs($nearest - $mean)} {
+        set nearest $time
+      }
+    }
+  }
+  set chosen ""
+  foreach key [array names ::clock_arrival::chosen $name,*] {
+    set chosen $::clock_arrival::chosen($key)
+  }
+  if {$chosen eq "" || ![dict exists $pins $chosen $corner]} {
+    utl::error FLW 992 "no reference register of $name found at $corner"
+  }
+  return [expr {([dict get $pins $chosen $corner] - $nearest) * 1e12}]
+}
+set port_offset 0.0
+foreach clock {clk aclk} {
+  set offset [reference_offset $clock fast]
+  utl::info FLW 993 [format "%s: the ports' reference register stands %.1f ps from the one nearest the mean at FF" $clock $offset]
+  set port_offset [expr {max($port_offset, $offset)}]
+}
+set port_margin [expr {$hold_margin + $port_offset}]
+
 set delay_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_L]
 set padded 0
 proc pad_endpoint {iterm name} {
@@ -97,9 +201,15 @@ for {set round 0} {$round < 4} {incr round} {
   # Setup is read only once the path list is done with, since a query of
   # another kind frees the paths.
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+  foreach path [find_timing_paths -path_delay min -slack_max $port_margin \
                   -group_path_count 1000 -endpoint_path_count 1] {
-    lappend endpoints [get_property $path endpoint]
+    set margin $hold_margin
+    if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
+      set margin $port_margin
+    }
+    if {[get_property $path slack] < $margin} {
+      lappend endpoints [get_property $path endpoint]
+    }
   }
   set pins {}
   foreach pin $endpoints {

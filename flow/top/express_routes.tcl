@@ -55,44 +55,9 @@ proc express_band_routes {} {
   # ----------------------------------------------------------------------------
   # Free M6 tracks of each row in the band
   # ----------------------------------------------------------------------------
-  set tile [lindex $tiles 0 1]
-  set master [$tile getMaster]
-  set tile_y [lindex [$tile getLocation] 1]
-  lassign [tile_band $master] band_low band_high
-  set band_low  [expr {$tile_y + $band_low}]
-  set band_high [expr {$tile_y + $band_high}]
-  set blocked {}
-  foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getName] eq "M6"} {
-      lappend blocked [list [expr {$tile_y + [$box yMin]}] [expr {$tile_y + [$box yMax]}]]
-    }
-  }
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
-          lappend blocked [list [expr {$tile_y + [$box yMin]}] [expr {$tile_y + [$box yMax]}]]
-        }
-      }
-    }
-  }
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
-  set spacing [ord::microns_to_dbu 0.032]
   set capacity {}
-  foreach y [$grid getGridY] {
-    if {$y < $band_low || $y > $band_high} {
-      continue
-    }
-    set free 1
-    foreach span $blocked {
-      if {$y > [lindex $span 0] - $spacing && $y < [lindex $span 1] + $spacing} {
-        set free 0
-        break
-      }
-    }
-    if {$free} {
-      dict incr capacity [expr {$y / $cell}]
-    }
+  foreach y [band_tracks [lindex $tiles 0 1]] {
+    dict incr capacity [expr {$y / $cell}]
   }
   set rows [lsort -integer [dict keys $capacity]]
 
@@ -129,17 +94,23 @@ proc express_band_routes {} {
     }
 
     # where each pin stands: in an end unit, in a channel, or over a tile
+    # A repeater inside an end unit's edge stands as one in a channel.
     set side ""
     set over_tile 0
     set driver ""
+    set repeater_row ""
     set cells {}
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$x < [$first_tile xMin]} {
+      set repeater [string match *express_repeater* [[$iterm getInst] getName]]
+      if {$repeater} {
+        set repeater_row [expr {$y / $cell}]
+      }
+      if {$x < [$first_tile xMin] && !$repeater} {
         set side west
-      } elseif {$x > [$last_tile xMax]} {
+      } elseif {$x > [$last_tile xMax] && !$repeater} {
         set side east
       } else {
         foreach pair $tiles {
@@ -231,10 +202,12 @@ proc express_band_routes {} {
       continue
     }
 
-    # the row of the driver, or of the channel pin where the driver is in an
-    # end unit
+    # the row of a repeater, which stands under its track, else of the
+    # driver, or of the channel pin where the driver is in an end unit
     set want [lindex $pins 0 1]
-    if {$driver ne "" && $side eq ""} {
+    if {$repeater_row ne ""} {
+      set want $repeater_row
+    } elseif {$driver ne "" && $side eq ""} {
       set best ""
       foreach pin $pins {
         set distance [expr {abs([lindex $pin 0] * $cell - [lindex $driver 0]) + abs([lindex $pin 1] * $cell - [lindex $driver 1])}]

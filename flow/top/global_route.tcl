@@ -50,6 +50,21 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 express_band_routes
 
+# Setup repair takes out buffers that the first design repair put in, and
+# left 63 pins over the slew limit, on the register block's address decode
+# and the east end's scan enable. The design repair runs once more on the
+# routes after it, with a tenth of the limit in hand for the detailed
+# routes. Its buffers cost the long quadrant_id nets 22 ps of setup, so
+# setup is repaired once more without removing buffers.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_slew.rpt
+express_band_routes
+
 # The guides in the database are written when an incremental route ends, so
 # one more round with no change stores the spans' own routes.
 global_route -start_incremental

@@ -31,6 +31,29 @@ set tile_centre [expr {([[$first_tile getBBox] xMin] + [[$first_tile getBBox] xM
 set core_left   [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set m7_offset   [expr {fmod($tile_centre - 0.308 - $core_left, 10.8)}]
 
+# The M6 straps outside the tiles continue the tiles' own M6 straps, so that
+# every M6 track that the tiles leave free in the express band is free in
+# the channels and the ends too. Offset by 1.08 um from the tiles' straps,
+# they barred 46 of the band's 316 free tracks in every channel, and the
+# spans that met them left 1,100 violations on M6 and V6 in the detailed
+# route.
+set tile_straps {}
+foreach mterm [[$first_tile getMaster] getMTerms] {
+  if {[$mterm getName] ne "VSS"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+        lappend tile_straps [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+}
+set tile_bottom [expr {[lindex [$first_tile getLocation] 1] / double($dbu)}]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set m6_offset   [expr {fmod($tile_bottom + [tcl::mathfunc::min {*}$tile_straps] - $core_bottom, 5.4)}]
+
 # ----------------------------------------------------------------------------
 # Standard-cell grid and mesh
 # ----------------------------------------------------------------------------
@@ -42,7 +65,7 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.072 -pitch 10.80 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 1.000 \
   -extend_to_boundary

@@ -60,6 +60,66 @@ proc tile_band {master} {
   return $best
 }
 
+# Free M6 tracks in a tile's band, as absolute y in DBU, west to east the
+# same for every tile of the row. A track whose wire would stand within the
+# spacing of an obstruction or an M6 pin of the tile, or of the top's own M6
+# supply straps in the channels and ends, is not free. All of those shapes
+# are wider than 0.032 um, and the kit's spacing table asks 0.072 um from
+# such a shape, so a track's centre keeps 0.088 um from its edge. With the
+# minimum spacing of 0.032 um in its place, the wires beside the straps and
+# at the band's edges broke the rule in the detailed route.
+proc band_tracks {tile} {
+  set master [$tile getMaster]
+  set tile_y [lindex [$tile getLocation] 1]
+  lassign [tile_band $master] band_low band_high
+  set blocked {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      lappend blocked [list [expr {$tile_y + [$box yMin]}] [expr {$tile_y + [$box yMax]}]]
+    }
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+          lappend blocked [list [expr {$tile_y + [$box yMin]}] [expr {$tile_y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+          lappend blocked [list [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M6]]
+  set spacing [ord::microns_to_dbu 0.088]
+  set tracks {}
+  foreach y [$grid getGridY] {
+    if {$y < $tile_y + $band_low || $y > $tile_y + $band_high} {
+      continue
+    }
+    set free 1
+    foreach span $blocked {
+      if {$y > [lindex $span 0] - $spacing && $y < [lindex $span 1] + $spacing} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend tracks $y
+    }
+  }
+  return $tracks
+}
+
 # Cells whose names match any of the patterns
 proc cells_matching {patterns} {
   set found {}

@@ -120,7 +120,7 @@ dict for {depth members} $stage_of {
 # ----------------------------------------------------------------------------
 # Every net between the stage and an end unit is cut once in each channel
 # that it crosses, so that each span is one tile pitch long. The repeaters
-# stand in columns at the band's height and stay fixed through global
+# stand at the band's height and stay fixed through global
 # placement, which would otherwise buffer the nets over the tiles. A trial
 # with a further column in each end unit beside the row diverged in global
 # placement (GPL-0305) after its routability rounds had inflated the cells
@@ -151,11 +151,18 @@ foreach net [$block getNets] {
 # BUFx12f drives a tile pitch of M6 in 52 ps at SS with 60 ps of slew; the
 # specification derives the size.
 set repeater_cell BUFx12f_ASAP7_75t_L
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set columns 4
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set core_y [$core yMin]
+set tracks [band_tracks $tile]
+set slots 5
 set repeaters {}
+set crowded 0
 
+# Each net is given one free M6 track of the band, spread evenly over them,
+# and its repeaters stand in the cell row under that track, so that a
+# span's wire runs along the row from pin to pin and needs no M5 in the
+# channel. The slots of a cell row share out the channel's width.
 foreach side {west east} {
   set nets [dict get $express $side]
   set count [llength $nets]
@@ -164,10 +171,12 @@ foreach side {west east} {
   } else {
     set crossed [lrange $channels [expr {$middle + 1}] end]
   }
-  set rows_needed [expr {($count + $columns - 1) / $columns}]
-  set pitch [expr {max($row_height, ($band_high - $band_low) / max(1, $rows_needed))}]
+  if {$count > [llength $tracks]} {
+    utl::warn FLW 936 "$count express nets on the $side side for [llength $tracks] free M6 tracks in the band"
+  }
 
   set index 0
+  set taken {}
   foreach net $nets {
     set driver_unit ""
     foreach iterm [$net getITerms] {
@@ -190,12 +199,18 @@ foreach side {west east} {
     if {($driver_unit eq "stage") != ($side eq "east")} {
       set order [lreverse $crossed]
     }
-    set row [expr {$index / $columns}]
-    set column [expr {$index % $columns}]
-    set y [expr {$band_low + int($row * $pitch / $row_height) * $row_height}]
+    set track [lindex $tracks [expr {$index * [llength $tracks] / max(1, $count)}]]
+    set cell_row [expr {($track - $core_y) / $row_height}]
+    set y [expr {$core_y + $cell_row * $row_height}]
+    dict incr taken $cell_row
+    set slot [expr {[dict get $taken $cell_row] - 1}]
+    if {$slot >= $slots} {
+      incr crowded
+      set slot [expr {$slot % $slots}]
+    }
     foreach channel $order {
       set span [expr {[lindex $channel 1] - [lindex $channel 0] - 2 * $halo}]
-      set x [expr {[lindex $channel 0] + $halo + ($column * $span / $columns / $site_width) * $site_width}]
+      set x [expr {[lindex $channel 0] + $halo + ($slot * $span / $slots / $site_width) * $site_width}]
       set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $loads \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name express_repeater -net_name express_span]
@@ -203,6 +218,9 @@ foreach side {west east} {
     }
     incr index
   }
+}
+if {$crowded > 0} {
+  utl::warn FLW 937 "$crowded express nets share a slot of their cell row"
 }
 
 foreach name $repeaters {
