@@ -277,8 +277,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_and_read 5_4_eco_after
-report_state "After the repair"
-
+# The database is written before the extraction, which drops the detailed
+# router's patches: written after it, the stage's database broke 27,699
+# minimum-area rules and lost 3 shapes from the GDS in sign-off.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+extract_and_read 5_4_eco_after
+report_state "After the repair"
