@@ -87,39 +87,91 @@ the specification, section 9.2.
 4 Physical
 ==========
 
-The block's outline and pins are planned as follows, and are set from the first routed database.
+The block's outline, pins, supplies and the reserved M6 band are as follows, measured on the
+routed database of the release run (section 7).
 
 .. list-table:: Physical interface
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Plan
+     - Value
    * - outline
-     - About 1,150 by 76 um, the tiles in one east-west row.
+     - 1,149.768 by 72.9 um, the eight tiles in one east-west row on a pitch of 129.6 um. Each
+       tile is 117.72 by 59.94 um and sits 6.48 um above the core's lower edge.
    * - pins
-     - Core inject ports on the north edge and slice, filter and completion ports on the south
-       edge, each directly above or below its tile, with the tile's scan pins beside them. Link
-       ports on the west and east edges. AXI4-Lite, ``aclk``, ``aresetn``, ``rst_n`` and
-       ``quadrant_id`` on the west edge. ``clk`` at the middle of the south edge and ``scan_en``
-       at the middle of the north edge.
+     - Every pin of a tile port lies on the north or south edge directly above or below the tile
+       pin that it serves, on M5: the core inject ports and the tile's scan inputs on the north
+       edge, the slice, filter and completion ports and the scan outputs on the south edge.
+       ``clk`` and ``rst_n`` enter at the middle of the south edge and ``scan_en`` at the middle
+       of the north edge. The west link, AXI4-Lite, ``aclk``, ``aresetn`` and ``quadrant_id``
+       ports are spread over the west edge and the east link over the east edge, on M4. The
+       scan ports of the top's own chains 32 to 35 stand beside the west end, inputs on the north
+       edge and outputs on the south.
    * - routing layers
      - M1 to M7 for signals and M8 and M9 for power, so no chip route crosses the block.
    * - express channel
-     - A third of the M6 tracks over each tile, in a band across its middle, is reserved for the
-       express channel that the block routes between its link ends.
+     - M6 between y = 24.84 and 48.32 um over every tile is reserved for the express channel,
+       less the tiles' own supply straps that cross it: 316 free tracks, of which the 260 wires
+       of each half take one each. The block routes the channel itself; the chip routes nothing
+       there.
    * - bumps
      - VDD and VSS bumps of 16 um on one 50 um grid, alternating along rows and columns, in two
-       rows over the die. The chip's bump map must place the block so that its bump sites fall
-       on that grid.
+       rows at y = 11.45 and 61.45 um, 22 columns, 44 bumps. The chip's bump map must place the
+       block so that its bump sites fall on that grid. Each bump feeds the M9 straps of its rail
+       under it; the feed points are in the sign-off configuration's bump list.
    * - IR drop
-     - 3% per rail at 1.25 times power-virus power, from the bumps to the cells. The drop in the
-       package and outside the bumps is the chip's.
+     - 3% per rail at 1.25 times power-virus power, from the bumps to the cells, tile and top
+       summed. The drop in the package and outside the bumps is the chip's. The report per rail
+       and power window is the power-virus IR report (section 6).
 
-5 Hand-off views
+5 Clocks at the ports
+=====================
+
+Every port budget counts from the mean clock arrival at the block's registers, as the
+specification gives it (section 9.2): an input's data may arrive at its pin up to the budget
+after the mean arrival, and an output's leaves its pin no earlier than that mean. The mean
+arrivals of the release run, at each sign-off corner, are these.
+
+.. list-table:: Mean clock arrival at the block's registers, routed top of run 4 (commit 480587e), before the ECO stage
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean of 6,179 top registers
+     - 537.0 ps
+     - 413.1 ps
+     - 343.1 ps
+   * - ``clk``, earliest and latest register
+     - 512.8 to 566.8 ps
+     - 390.9 to 435.2 ps
+     - 319.6 to 363.0 ps
+   * - ``aclk``, mean of 533 registers
+     - 570.2 ps
+     - 442.0 ps
+     - 367.9 ps
+   * - ``clk`` at the eight tile clock pins
+     - 362.9 to 403.5 ps
+     - 276.6 to 310.0 ps
+     - 227.4 to 256.6 ps
+
+Each figure is the latency from the block's clock pin, midway between early and late, from a
+session with that corner's Liberty and the extracted parasitics alone. A tile's registers see its
+clock pin's arrival plus the tile's own insertion delay, about 184 ps at SS. The ECO stage routes
+every net again, clock nets included, and its database was not measured this way.
+
+The chip's clock tree must deliver ``clk`` and ``aclk`` to the block's pins with their rising
+edges aligned, since the block times the two clocks as synchronous.
+
+6 Hand-off views
 ================
 
-The Makefile builds the views below for both levels from the routed database. The tile's views
+``make handoff`` builds the views below for both levels from the routed databases into
+``build/handoff``, with a manifest of each file's size, checksum and the commit that built it.
+The manifest of the release run is committed as ``runs/handoff_manifest.txt``. The tile's views
 serve the flat timing of the top, and the top's views serve the chip.
 
 .. list-table:: Hand-off views
@@ -129,24 +181,37 @@ serve the flat timing of the top, and the top's views serve the chip.
    * - View
      - Content, for ``xbar_tile`` and for ``xbar_top``
    * - GDS
-     - layout
+     - layout, the tile's merged into the top's
    * - LEF
      - abstract with pins, supply pins and routing obstructions
    * - Liberty
-     - timing model at the sign-off corners
+     - timing model at SS, TT and FF, each written in a session with only its corner loaded
    * - netlist
-     - signed gate-level Verilog, with the scan chains stitched
+     - the gate-level Verilog that sign-off judged, with the scan chains stitched
    * - SPEF
      - parasitics extracted from the routed database
    * - SDC
      - constraints for the ``func`` and ``shift`` modes
 
 The power-virus IR report per rail and per power window, with the activity that it used, is
-delivered with the views.
+``runs/ir_report.rst``, written by ``make ir-report``.
 
-6 Status
+7 Scan shift set-up
+===================
+
+For scan shift the chip holds ``scan_en`` at 1 and runs ``clk`` and ``aclk`` at 100 MHz,
+rising together. Every clock gate's test enable follows ``scan_en``, so the gated clocks run.
+The block has 36 chains: chains 4t to 4t+3 are tile t's, 32 to 34 the top's ``clk`` registers
+and 35 the ``aclk`` registers. Each chain's input and output ports are named ``scan_in[n]`` and
+``scan_out[n]``. Every chain inverts an odd or even number of times, as the chain report of the
+flow gives it, because the kit's scan flop has only an inverted output. The reset ports need no
+particular value during shift.
+
+8 Status
 ========
 
-No view has been delivered yet. The views come with the first routed database, and until then
-the block's sizes, pin positions and budgets are the planned figures of the specification. The
-block is not signed off.
+The block is not signed off, and no view has been released. The tile gives SIGNOFF PASS in both
+power windows on its database of commit 873efdd. The top routes with no violation in the run of
+commit 480587e (run 4 of the record "Express channel routed clean"), whose figures above are
+measured. Its sign-off figures and each open item stand in the README and the sign-off pending
+list. No hand-off view has been built from that run.

@@ -763,10 +763,12 @@ stand over a tile, so the repeaters stand in the channels, and a wire from an en
 stage is cut once in each of the three channels that it crosses. Every span between two cuts is
 one tile pitch, 129.6 um, and so is the run from the last channel to the middle stage. The 260
 wires of each half take 780 repeaters, 1,560 in all. A register in an end unit cannot drive a tile
-pitch of M6 within the slew limit, so a BUFx12f beside each of the 260 end registers that send on
-the channel drives its first span, 1,820 repeaters in all. They stand in four columns in each channel at
-the height of the band (section 10.3), one row of four for each group of four wires, so that each
-span leaves its repeater on the track that it keeps across the tile.
+pitch of M6 within the slew limit, and the registers that receive a wire are spread over their
+unit, so each wire also has a BUFx12f just inside its end unit's edge, which sends its first span
+or receives its last: 2,080 repeaters in all, and 2,080 spans between them. Each wire is given one
+free M6 track of the band, spread evenly over the free tracks, and all its repeaters stand in the
+cell row under that track, in one of five slots across the channel. Each span then runs along its
+track from pin to pin and needs no M5 inside a channel.
 
 The spans run on M6 inside the band. The flow's estimates use the platform's M6 values of
 11.86 ohm and 0.176 fF per um. The extraction rules that sign-off reads give 11.88 ohm per um,
@@ -794,8 +796,8 @@ dont_touch net, so that repair can neither remove a repeater nor buffer a net ag
 where its buffers could only stand in the margins. A net that the scan chains also take to a scan
 input stays free, so that repair can mend its hold.
 
-Each span is laid on M6 in the band at global route, in a row of the band with a free track over
-every tile that it crosses. The global router counts only 4 of the 9 M6 tracks in each routing cell
+Each span is laid on M6 in the band at global route, in its repeaters' row of the band where that
+row has a free track over every tile that it crosses, else in the nearest row that has. The global router counts only 4 of the 9 M6 tracks in each routing cell
 over the tiles, so left alone it sends about half the spans round through the margins.
 
 The cycle is 833 ps at SS, less 25 ps of setup uncertainty, with 5% OCV on every delay. A valid
@@ -818,11 +820,13 @@ setup uncertainty                                25 ps                    25 ps
 slack left                                       +201 ps                  +233 ps
 ================================================ ======================== =======================
 
-On a full band at 0.253 fF per um the three repeater stages take 200 ps and the first span about
-105 ps, which leaves +144 and +176 ps. The express channel therefore meets the cycle with a
-repeater in every channel, provided that every span keeps to M6 in the band. A span that the
-router takes round through a margin on M2 costs 175 ps for 170 um with BUFx4f and 328 ps of slew,
-which is how the spans missed in the runs before.
+The table was made before the repeaters inside the end units' edges. Each adds one BUFx12f stage of
+about 20 ps, the sending one between its register and the first span and the receiving one between
+the last span and the write logic. On a full band at 0.253 fF per um the three repeater stages take
+200 ps and the first span about 105 ps, which leaves +144 and +176 ps. The express channel
+therefore meets the cycle with a repeater in every channel, provided that every span keeps to M6 in
+the band. A span that the router takes round through a margin on M2 costs 175 ps for 170 um with
+BUFx4f and 328 ps of slew, which is how the spans missed in the runs before.
 
 11 Power grid and IR drop
 =========================

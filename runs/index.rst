@@ -44,6 +44,9 @@ top express C         top    global route     -3.1      -4.4      -12.3    1    
 tile scan_leaves      tile   sign-off         +0.5      0         +10.6    0        0      3,864 um2
 top closure_first     top    route, stopped   -12.8     -52.3     -16.5    0        81,325
 top eco_stage         top    sign-off timing  -351.4              -6.2              0
+top closure_second 2  top    route, stopped   -4.9      -16.4     -40.9    210      1,102
+top closure_second 3  top    route, stopped   -34.3     -136.7    -11.5    0        1,715
+top closure_second 4  top    routed           -15.0     -33.7     -42.1    75       0
 ===================== ====== ================ ========= ========= ======== ======== ====== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
@@ -61,7 +64,10 @@ and give M6 its full global-route capacity; their overflow is the first global r
 ``closure_first`` puts the scan, express, clock group and ECO changes of the top together; its
 figures are the flow's at global route, and its DRC count is the detailed router's after its first
 pass, where the run was stopped. ``eco_stage`` is the ECO stage run on the route of f30229a, with
-sign-off's timing group read on its result.
+sign-off's timing group read on its result. The ``closure_second`` runs put the express repeaters on
+their tracks with repeaters inside the end units' edges (2), the top's M6 straps in line with the
+tiles' (3) and the spacing to wide metal in the track count (4); their figures are the flow's at
+global route, their DRC count the detailed router's at its last pass, and runs 2 and 3 were stopped.
 Overflow is the global router's count of overflowing edges. The top's first two placements used a
 stand-in abstract of the tile, so their figures are
 estimates. Records are in ``runs/tile/`` and ``runs/top/``, and the project's own checks are

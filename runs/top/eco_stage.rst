@@ -140,3 +140,33 @@ Slew repair is left to the express channel's own repeaters (record "Express
 repeaters on the M6 band"). The stage has not yet run inside the flow on a
 database of the new top, since the first integrated run was stopped in
 detailed routing (record "First integrated run of the closure").
+
+Changes after the first run
+---------------------------
+
+Three changes followed (landed in 480587e), each tried in a
+session of its own on the stage's input or result of f30229a, with two
+threads.
+
+- Port reference at FF. The stage now finds, for each clock, the register
+  nearest the mean arrival at FF alone, as sign-off chooses it, and adds the
+  difference between that register and the stage's own reference to the
+  hold margin of every path from an input port. On the stage's result of
+  f30229a the difference was 11.5 ps for ``clk`` and -0.5 ps for ``aclk``,
+  close to the 10.5 ps gap above; on its input, 9.1 ps and -0.3 ps.
+- Slew. The driver of each net with a pin over the limit takes the next
+  size of its family and threshold voltage, by database edit, up to four
+  rounds, ahead of the hold pads. On the stage's input of f30229a, 369
+  drivers were upsized and 18 were left (registers, or at their largest
+  size). On its result, two rounds took the pins over the limit from 383
+  to 142, the rest on that route's express spans.
+- A setup step that upsized every gate on the paths failing at SS was
+  tried and not taken: on the stage's result of f30229a it took setup at
+  SS from -351.4 to -537.6 ps after one round and -449.6 ps after two,
+  since each larger gate loads the stage before it.
+
+A new detailed route of only the nets on changed cells, the others keeping
+their wires, was tried on the stage's input of f30229a (888 cells added or
+changed, 1,716 nets) and stood at 381,366 violations a fifth of the way
+through the router's first pass, as with every wire left in place. The
+stage therefore still routes every signal net again, about an hour.

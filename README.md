@@ -18,16 +18,17 @@ run that made it and the commit of its inputs. Runs are listed in `runs/index.rs
 |---|---|---|---|
 | Tile setup at SS, with 5% OCV | 0 ps | +0.5 ps (sign-off, routed) | tile `scan_leaves`, 873efdd |
 | Tile hold at FF | 0 ps | +10.6 ps (sign-off, routed) | tile `scan_leaves`, 873efdd |
-| Top setup at SS | 0 ps | -330.0 ps on one scan hop, -164.6 ps on the express channel (sign-off, routed) | top `signoff_second`, f30229a |
-| Top hold at FF | 0 ps | -25.6 ps (sign-off, routed; -34.7 ps at SS); -6.2 ps with the ECO stage run on that route, SS met (sign-off's timing group only) | top `signoff_second`, f30229a; top `eco_stage`, db88b0a |
-| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | summed 2.46% VDD, 2.54% VSS at 1.25 x; top 1.55% and 1.66% at 1 x in the transit window, 1.49% and 1.31% in the throughput window; tile 0.413% | top `signoff_second`, `make check-ir`, f30229a; tile `scan_leaves`, 873efdd |
+| Top setup at SS | 0 ps | met at every corner, with and without the ECO stage (sign-off, routed); -330.0 ps on one scan hop at f30229a | top `closure_second` run 4, 480587e; top `signoff_second`, f30229a |
+| Top hold at FF | 0 ps | met at every corner after the ECO stage's 2,158 pads (sign-off's slack group); -32.0 ps on 886 endpoints before it | top `closure_second` run 4, 480587e |
+| Top slew at SS | 0.32 ns | met after the ECO stage (sign-off's electrical group); 97 pins over, worst 0.3588 ns, before it | top `closure_second` run 4, 480587e |
+| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | top 1.478% in the throughput window and 1.530% in the transit window at 1 x, worst rail, at 480587e before the ECO stage; summed 2.46% VDD, 2.54% VSS at 1.25 x at f30229a; tile 0.413% | top `closure_second` run 4, 480587e; top `signoff_second`, `make check-ir`, f30229a; tile `scan_leaves`, 873efdd |
 | SLVT share of cells | 28% | 21.34% of 205,133 cells, both levels routed | `make check-slvt`, f30229a |
 | Through hop | 3 cycles | 2 | bench `+test=latency`, cc06ccb |
 | Core injection to tile output | 4 cycles | 4 | bench `+test=latency`, cc06ccb |
 | Tile flits per cycle | 3.99 | 4.00 | bench `+test=workload`, cc06ccb |
 | Tile cells (planned 27,000) | 54,000 | 20,956 routed with 2,132 hold cells, 17,107 synthesized | tile `scan_leaves`, 873efdd |
 | Tile utilization | 52% | 51.5% at the floorplan, 58.2% routed | tile `scan_leaves`, 873efdd |
-| Top cells of its own (planned 15,000) | 30,000 | 26,341 placed with 1,262 hold cells; 14,981 without buffers and ties | top `signoff_second`, f30229a |
+| Top cells of its own (planned 15,000) | 30,000 | 25,974 routed with 1,226 hold cells, before the ECO stage's 2,158 hold pads | top `closure_second` run 4, 480587e |
 
 ## Status
 
@@ -45,12 +46,13 @@ spans, ports fed straight into the tiles, and the error chain's clock slew.
 
 Since then the tile has been rebuilt with its chains along the clock leaves and a hold margin of
 16 ps, and gives SIGNOFF PASS in both power windows (`runs/tile/scan_leaves.rst`, 873efdd). The
-top's flow has its chains by region, the express repeaters kept on the M6 band, clock groups by
-channel and an ECO stage on the extracted routed top. Together they reached global route with no
-overflow and -12.8 ps of setup (`runs/top/closure_first.rst`, db88b0a), but the detailed router
-did not converge on the express channel's drops into the channels, so the top has not been
-signed off again. Every miss stands in `signoff/pending` with its figure, and the design is not
-signed off.
+top's flow has its chains by region, the express repeaters on the M6 band, clock groups by channel
+and an ECO stage on the extracted routed top. The first run with all of them (db88b0a) did not
+route. With the express repeaters on their spans' tracks, repeaters inside the end units' edges,
+the top's M6 straps in line with the tiles' and the tracks counted at the kit's spacing to wide
+metal, the top routes with no violation in seven passes (run 4 of `runs/top/closure_second.rst`,
+480587e). Sign-off on that route before the ECO stage passes DRC, LVS, IR in the throughput window, the clock checks and setup (+7.9 ps), and misses hold by 32.0 ps at FF at the ports into the end units and the slew limit on 97 pins of the end units' queue select nets. The ECO stage then padded 2,158 endpoints and upsized 8 drivers, and on its database sign-off meets setup, hold and slew at every corner, but its routing, DRC and LVS checks fail (27,699 Min_Area and 3,517 corner spacing markers, 3 shapes missing from the GDS): the stage wrote its database after extracting it, which drops the router's patches, as sign-off's note says. The stage now writes first (ba2c35a), not yet rerun. Every miss stands in `signoff/pending` with its figure, and the design is
+not signed off.
 
 ## Known weaknesses
 
@@ -63,13 +65,25 @@ These were found by runs or by reading, and stay open:
   and three scan inputs missed setup into their first flop by up to 54 ps at global route in the
   scan record's run. The shift constraints name chain 35 as the aclk chain, which holds only
   because the stitch gives the smaller clock the last chain (`runs/top/scan_hops.rst`).
-- The express spans run on M6 in the band, with a repeater in every channel, and the detailed
-  router left 81,325 violations after its first pass on their drops into the 8 um channels
-  (`runs/top/closure_first.rst`). Between 182 and 341 express nets keep global-route guides off
-  the band over a tile, and `make check-express` fails on every run so far.
-- The ECO stage has been run on the f30229a database only. The resizer crashed in two of three
-  sessions on extracted parasitics, so the stage pads hold by database edits and does not repair
-  slew (`runs/top/eco_stage.rst`).
+- At global route the resizer's hold repair stops on the first of about a thousand hold misses
+  at the ports for its whole run (RSZ-0064), and setup repair swaps hold cells for fast buffers,
+  so the top reaches its detailed route with hold at about -42 ps at FF, and the ECO stage pads
+  every such endpoint after the route (`runs/top/closure_second.rst`, section 6).
+- The ECO stage's database of run 4 fails sign-off's routing, DRC and LVS checks, because the
+  stage wrote it after `extract_parasitics`, which drops the detailed router's patches
+  (`runs/top/closure_second.rst`, section 8). The stage writes first since ba2c35a; that order
+  has not run yet. The stage's first run, on f30229a, had the same order and was judged by the
+  timing group alone.
+- The end units' queue select nets reach 97 pins over the slew limit after the detailed route
+  (worst 0.3588 ns against 0.32 ns), though the global route's design repair read them inside the
+  limit with 10% in hand. The ECO stage's upsizing of their drivers clears them, but it cannot
+  split a net.
+- The resizer's setup repair leaves the paths from `quadrant_id`, which are held to two `clk`
+  periods by a `set_max_delay` without a clock, at -15 to -34 ps at global route.
+- The ECO stage routes every signal net again, about an hour: routing only the nets of changed
+  cells, with the rest of the wires in place, gave 381,366 violations a fifth of the way through
+  the router's first pass. Upsizing every gate on failing setup paths made setup worse, so the
+  stage repairs only slew and hold (`runs/top/eco_stage.rst`).
 - The top's power grid puts a pair of M7 straps on each tile's centre line, because the sign-off's
   drop analysis draws a tile's whole current at the middle of each of its M6 supply pins. The
   tile draws it along those pins, so the top's figure at the tiles reads high.
@@ -83,8 +97,9 @@ These were found by runs or by reading, and stay open:
   enables from `inj_valid`. An enable from the registered write pointer would not move the data
   inputs, which limit.
 - The tile repairs hold to 16 ps because flat timing at the top reads a hop from one tile into
-  the next 14.5 ps worse than the tile alone, while paths inside a tile read the same. The top of
-  f30229a with the new tile reads that hop at +1.2 ps at FF. Above about 17 ps every scan hop
+  the next 14.5 ps worse than the tile alone, while paths inside a tile read the same. Flat timing
+  of run 4's route (480587e, before the ECO stage) reads register to register hold at +1.9 ps
+  at FF. Above about 17 ps every scan hop
   inside one clock leaf would need a hold cell.
 - The interface specification bounds an error bit's setting to 24 `clk` cycles, so the cycle in
   which an event meets a write of 1 to `ERROR` cannot be seen at the ports, and the bench sweeps
