@@ -52,7 +52,10 @@ ci-top: top-early
 # its own power and IR run, and the project's checks read what the runs
 # wrote. Each stage reruns only when its inputs' content changed. A level
 # that fails its run does not stop the rest: the windows and the checks
-# still run, and the target fails at the end.
+# still run, and the target fails at the end. SIGNOFF_FLAGS reaches every
+# sign-off run of the levels and windows: SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv, after a change that moves them.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-windows
 
 signoff-windows: tile-signoff-transit top-signoff-transit

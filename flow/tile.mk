@@ -147,9 +147,9 @@ tile-early: $(TILE_BUILD)/place.stamp
 
 # The whole sign-off run on the routed tile takes minutes.
 tile-signoff: $(TILE_BUILD)/abstract.stamp
-	signoff run signoff/tile.toml --out build/signoff/tile
+	signoff run signoff/tile.toml $(SIGNOFF_FLAGS) --out build/signoff/tile
 
 # Power and IR on the transit window of the same workload
 .PHONY: tile-signoff-transit
 tile-signoff-transit: $(TILE_BUILD)/abstract.stamp
-	signoff run signoff/tile.toml -D window=transit --only power,ir --out build/signoff/tile-transit
+	signoff run signoff/tile.toml -D window=transit --only power,ir $(SIGNOFF_FLAGS) --out build/signoff/tile-transit

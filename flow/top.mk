@@ -196,8 +196,8 @@ top-early: $(TOP_RESULTS)/1_2_yosys.v
 
 # The whole run on the routed top, which reads the tile's own run for levels
 top-signoff: top-views tile-signoff
-	signoff run signoff/top.toml --out build/signoff/top
+	signoff run signoff/top.toml $(SIGNOFF_FLAGS) --out build/signoff/top
 
 .PHONY: top-signoff-transit
 top-signoff-transit: top-views
-	signoff run signoff/top.toml -D window=transit --only power,ir --out build/signoff/top-transit
+	signoff run signoff/top.toml -D window=transit --only power,ir $(SIGNOFF_FLAGS) --out build/signoff/top-transit
