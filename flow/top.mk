@@ -65,7 +65,11 @@ TOP_VIEW_INPUTS  := $(TOP_KEYS)/final flow/top/views.tcl flow/common/view_sdc.tc
 $(TOP_KEYS)/synth: top-always
 	$(call top-key,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
 
-$(TOP_KEYS)/floorplan: top-always | $(TOP_RESULTS)/1_2_yosys.v
+# The floorplan reads the tile's views, so on an empty build the tile is
+# built and abstracted first when the top uses the routed tile's views.
+TOP_VIEWS_MADE_BY := $(if $(filter $(TILE_VIEWS),$(TOP_VIEWS)),$(TILE_BUILD)/abstract.stamp)
+
+$(TOP_KEYS)/floorplan: top-always | $(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEWS_MADE_BY)
 	$(call top-key,$(TOP_FLOORPLAN_INPUTS),$(TOP_DONT_USE))
 
 $(TOP_KEYS)/place: top-always | $(TOP_RESULTS)/2_floorplan.odb
