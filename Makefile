@@ -52,9 +52,11 @@ ci-top: top-early
 # its own power and IR run, and the project's checks read what the runs
 # wrote. Each stage reruns only when its inputs' content changed. A level
 # that fails its run does not stop the rest: the windows and the checks
-# still run, and the target fails at the end. SIGNOFF_FLAGS reaches every
-# sign-off run of the levels and windows: SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv, after a change that moves them.
+# still run, and the target fails at the end. SIGNOFF_FLAGS reaches the
+# sign-off runs of both levels and of the top's transit window (the tile's
+# transit run would record under the tile's own name, see tile.mk):
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, after
+# a change that moves them.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-windows
 

@@ -149,7 +149,10 @@ tile-early: $(TILE_BUILD)/place.stamp
 tile-signoff: $(TILE_BUILD)/abstract.stamp
 	signoff run signoff/tile.toml $(SIGNOFF_FLAGS) --out build/signoff/tile
 
-# Power and IR on the transit window of the same workload
+# Power and IR on the transit window of the same workload. The tile's
+# configuration has one name in both windows, so this run takes no
+# SIGNOFF_FLAGS: with --record it would write the transit window's power
+# over the throughput window's figures in runs/signoff.csv.
 .PHONY: tile-signoff-transit
 tile-signoff-transit: $(TILE_BUILD)/abstract.stamp
-	signoff run signoff/tile.toml -D window=transit --only power,ir $(SIGNOFF_FLAGS) --out build/signoff/tile-transit
+	signoff run signoff/tile.toml -D window=transit --only power,ir --out build/signoff/tile-transit

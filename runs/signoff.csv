@@ -33,16 +33,17 @@ top-throughput,bench_transit_end_ns,4110.02
 top-throughput,bench_transit_start_ns,2443.19
 top-throughput,bench_workload_end_ns,4110.02
 top-throughput,bench_workload_start_ns,276.556
-top-throughput,cell_area_um2,4639.63
+top-throughput,cell_area_um2,4955.42
 top-throughput,core_area_um2,81181.8
 top-throughput,die_area_um2,83818.1
 top-throughput,excepted_endpoints,304
 top-throughput,exceptions,6
-top-throughput,hold_slack_ns,-0.034714
+top-throughput,hold_slack_ns,0.002809
 top-throughput,max_delays_ns,1.666
 top-throughput,period_ns,0.833
-top-throughput,power_mw,179.602
-top-throughput,setup_slack_ns,-0.329976
+top-throughput,power_mw,179.258
+top-throughput,setup_slack_ns,0.007904
 top-throughput,synth_cells,15968
 top-throughput,timed_endpoints,40746
-top-throughput,wire_length_um,667230
+top-throughput,wire_length_um,554089
+top-transit,power_mw,199.657
