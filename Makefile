@@ -48,9 +48,9 @@ ci-top: top-early
 # ----------------------------------------------------------------------------
 # Sign-off of both levels
 # ----------------------------------------------------------------------------
-# Each level is built to GDS and judged whole, then each power window gets
-# its own power and IR run, and the project's checks read what the runs
-# wrote. Each stage reruns only when its inputs' content changed. A level
+# Each level is built to GDS and judged whole in the throughput window, then
+# whole again in the transit window, and the project's checks read what the
+# runs wrote. Each stage reruns only when its inputs' content changed. A level
 # that fails its run does not stop the rest: the windows and the checks
 # still run, and the target fails at the end. SIGNOFF_FLAGS reaches the
 # sign-off runs of both levels and of the top's transit window (the tile's

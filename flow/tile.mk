@@ -149,10 +149,11 @@ tile-early: $(TILE_BUILD)/place.stamp
 tile-signoff: $(TILE_BUILD)/abstract.stamp
 	signoff run signoff/tile.toml $(SIGNOFF_FLAGS) --out build/signoff/tile
 
-# Power and IR on the transit window of the same workload. The tile's
-# configuration has one name in both windows, so this run takes no
-# SIGNOFF_FLAGS: with --record it would write the transit window's power
-# over the throughput window's figures in runs/signoff.csv.
+# The whole run again in the transit window of the same workload, whose
+# power and IR differ. The tile's configuration has one name in both
+# windows, so this run takes no SIGNOFF_FLAGS: with --record it would write
+# the transit window's power over the throughput window's figures in
+# runs/signoff.csv, and its record check compares with those figures.
 .PHONY: tile-signoff-transit
 tile-signoff-transit: $(TILE_BUILD)/abstract.stamp
-	signoff run signoff/tile.toml -D window=transit --only power,ir --out build/signoff/tile-transit
+	signoff run signoff/tile.toml -D window=transit --out build/signoff/tile-transit

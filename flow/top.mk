@@ -204,4 +204,4 @@ top-signoff: top-views tile-signoff
 
 .PHONY: top-signoff-transit
 top-signoff-transit: top-views
-	signoff run signoff/top.toml -D window=transit --only power,ir $(SIGNOFF_FLAGS) --out build/signoff/top-transit
+	signoff run signoff/top.toml -D window=transit $(SIGNOFF_FLAGS) --out build/signoff/top-transit
