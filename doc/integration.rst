@@ -112,8 +112,8 @@ routed database of the release run (section 7).
      - M1 to M7 for signals and M8 and M9 for power, so no chip route crosses the block.
    * - express channel
      - M6 between y = 24.84 and 48.32 um over every tile is reserved for the express channel,
-       less the tiles' own supply straps that cross it: 316 free tracks, of which the 260 wires
-       of each half take one each. The block routes the channel itself; the chip routes nothing
+       less the supply straps that cross it and their spacing to wide metal: 306 free tracks in
+       the release run, of which the 260 wires of each half take one each. The block routes the channel itself; the chip routes nothing
        there.
    * - bumps
      - VDD and VSS bumps of 16 um on one 50 um grid, alternating along rows and columns, in two
@@ -131,9 +131,32 @@ routed database of the release run (section 7).
 Every port budget counts from the mean clock arrival at the block's registers, as the
 specification gives it (section 9.2): an input's data may arrive at its pin up to the budget
 after the mean arrival, and an output's leaves its pin no earlier than that mean. The mean
-arrivals of the release run, at each sign-off corner, are these.
+arrivals that sign-off read in the release run (release 1.0, commit 77f73d9) are these.
 
-.. list-table:: Mean clock arrival at the block's registers, routed top of run 4 (commit 480587e), before the ECO stage
+.. list-table:: Mean clock arrival at the block's registers, sign-off of release 1.0 (commit 77f73d9)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 535.6 ps
+     - 411.6 ps
+     - 341.5 ps
+   * - ``aclk``
+     - 573.4 ps
+     - 444.8 ps
+     - 370.6 ps
+
+In the same run the port registers lie within 21.0 ps of the mean, and the clock skew is 52.0 ps.
+The spread over the registers and the arrival at the tile pins were measured on the route of run
+4 of the record "Express channel routed clean" (commit 480587e) before its ECO stage, whose
+placement, trees and routes the release run repeats; the ECO stage routes every net again, clock
+nets included, and its database was not measured this way.
+
+.. list-table:: Clock arrival, routed top of run 4 (commit 480587e), before the ECO stage
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -158,10 +181,9 @@ arrivals of the release run, at each sign-off corner, are these.
      - 276.6 to 310.0 ps
      - 227.4 to 256.6 ps
 
-Each figure is the latency from the block's clock pin, midway between early and late, from a
-session with that corner's Liberty and the extracted parasitics alone. A tile's registers see its
-clock pin's arrival plus the tile's own insertion delay, about 184 ps at SS. The ECO stage routes
-every net again, clock nets included, and its database was not measured this way.
+Each figure of the second table is the latency from the block's clock pin, midway between early
+and late, from a session with that corner's Liberty and the extracted parasitics alone. A tile's
+registers see its clock pin's arrival plus the tile's own insertion delay, about 184 ps at SS.
 
 The chip's clock tree must deliver ``clk`` and ``aclk`` to the block's pins with their rising
 edges aligned, since the block times the two clocks as synchronous.
@@ -210,8 +232,10 @@ particular value during shift.
 8 Status
 ========
 
-The block is not signed off, and no view has been released. The tile gives SIGNOFF PASS in both
-power windows on its database of commit 873efdd. The top routes with no violation in the run of
-commit 480587e (run 4 of the record "Express channel routed clean"), whose figures above are
-measured. Its sign-off figures and each open item stand in the README and the sign-off pending
-list. No hand-off view has been built from that run.
+Release 1.0 is commit 77f73d9, and both levels are signed off: the tile and the top give SIGNOFF
+PASS in the throughput and the transit power window, each judged with ``signoff run --release``
+on the build of ``make -j2 signoff``, and the project's own checks pass. The release record is
+``runs/release_1_0.rst``; its figures are the ones this document gives for the release. The
+views of section 6 were built from that run by ``make handoff``, and their manifest, with each
+file's checksum, is ``runs/handoff_manifest.txt``. The views themselves are not in the
+repository; ``make -j2 signoff`` and ``make handoff`` rebuild them from the release commit.

@@ -47,6 +47,8 @@ top eco_stage         top    sign-off timing  -351.4              -6.2          
 top closure_second 2  top    route, stopped   -4.9      -16.4     -40.9    210      1,102
 top closure_second 3  top    route, stopped   -34.3     -136.7    -11.5    0        1,715
 top closure_second 4  top    routed           -15.0     -33.7     -42.1    75       0
+tile release 1.0      tile   sign-off         +0.5      0         +10.6    0        0      3,864 um2
+top release 1.0       top    sign-off         +7.9      0         +2.8     75       0      4,955 um2
 ===================== ====== ================ ========= ========= ======== ======== ====== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
@@ -68,6 +70,9 @@ sign-off's timing group read on its result. The ``closure_second`` runs put the 
 their tracks with repeaters inside the end units' edges (2), the top's M6 straps in line with the
 tiles' (3) and the spacing to wide metal in the track count (4); their figures are the flow's at
 global route, their DRC count the detailed router's at its last pass, and runs 2 and 3 were stopped.
+``release 1.0`` is the run of ``make -j2 signoff`` that release 1.0 (commit 77f73d9) was judged on
+(``runs/release_1_0.rst``): its figures are sign-off's, and its overflow is the first global
+route's, the same 75 edges on M7 as run 4 of ``closure_second``, which the detailed router took.
 Overflow is the global router's count of overflowing edges. The top's first two placements used a
 stand-in abstract of the tile, so their figures are
 estimates. Records are in ``runs/tile/`` and ``runs/top/``, and the project's own checks are

@@ -255,7 +255,7 @@ Note that the locked limits (0.8% and 1.6% at the workload's power) are exactly 
 the sum can only fail when a level also fails its own limit.
 
 7 Power-virus IR report
-================
+=======================
 
 ``make ir-report`` writes ``runs/ir_report.rst`` and one drop map a level beside it, by
 ``scripts/ir_report.tcl``, from the four sign-off runs under ``build/signoff`` (both levels,

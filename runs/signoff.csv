@@ -46,4 +46,27 @@ top-throughput,setup_slack_ns,0.007904
 top-throughput,synth_cells,15968
 top-throughput,timed_endpoints,40746
 top-throughput,wire_length_um,554089
+top-transit,bench_cycles,4964
+top-transit,bench_express_flits_per_cycle,1
+top-transit,bench_hop_cycles,2
+top-transit,bench_inject_cycles,4
+top-transit,bench_throughput_end_ns,2443.19
+top-transit,bench_throughput_start_ns,276.556
+top-transit,bench_tile_flits_per_cycle,4
+top-transit,bench_transit_end_ns,4110.02
+top-transit,bench_transit_start_ns,2443.19
+top-transit,bench_workload_end_ns,4110.02
+top-transit,bench_workload_start_ns,276.556
+top-transit,cell_area_um2,4955.42
+top-transit,core_area_um2,81181.8
+top-transit,die_area_um2,83818.1
+top-transit,excepted_endpoints,304
+top-transit,exceptions,6
+top-transit,hold_slack_ns,0.002809
+top-transit,max_delays_ns,1.666
+top-transit,period_ns,0.833
 top-transit,power_mw,199.657
+top-transit,setup_slack_ns,0.007904
+top-transit,synth_cells,15968
+top-transit,timed_endpoints,40746
+top-transit,wire_length_um,554089

@@ -16,7 +16,7 @@ together in 480587e, the flow of run 4, and the ECO stage's write order
 in ba2c35a.
 
 1 First cause: every end unit's span dropped in one column
------------------------------------------------------------
+----------------------------------------------------------
 
 The global-route segments of db88b0a (``5_1_grt_segments.txt``, which the
 express routes rewrite) were counted by routing cell, 0.57 um square. The
@@ -73,7 +73,7 @@ M6, V6 and M7::
 The run was stopped after the sixth pass.
 
 3 Second cause: the top's M6 straps out of line with the tiles'
-----------------------------------------------------------------
+---------------------------------------------------------------
 
 The top's M6 supply straps in the channels and ends stood 1.08 um below the
 tiles' own, so in every channel they covered 46 of the 316 tracks that the
@@ -83,7 +83,7 @@ met a strap pair at its repeater and had to leave their track there, beside
 the straps' V6 arrays to M7.
 
 4 Second fix: straps in line (in 480587e)
-----------------------------------------
+-----------------------------------------
 
 ``flow/top/pdn.tcl`` takes the offset of the top's M6 straps from the
 tile's lowest VSS strap, so that the straps in the channels and ends
@@ -316,3 +316,14 @@ in hand, read them inside the limit on estimated wires.
 
 
 
+9 The stage's write order, run
+------------------------------
+
+The release run (``runs/release_1_0.rst``, commit 77f73d9) built the top
+again from an empty folder with the stage writing its database before the
+extraction (ba2c35a). Placement, trees, global route and detailed route
+repeat run 4 pass for pass, and the stage put in the same 8 upsized drivers
+and 2,158 hold pads, with its own figures as in section 8 (setup +3.8 ps,
+hold +4.6 ps at FF, no pin over the slew limit). On its database
+sign-off's routing, DRC and LVS groups pass, with setup at +7.9 ps and hold
+at +2.8 ps, and the top gives SIGNOFF PASS in both power windows.

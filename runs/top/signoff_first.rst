@@ -75,17 +75,17 @@ channel between tiles 3 and 4::
 The project's own checks then ran on both levels' final databases and the
 two sign-off runs.
 
-=====================================  ==================================================
-Check                                  Result
-=====================================  ==================================================
-``check-scan-tile``, ``check-scan-top``  PASS: 36 chains of the top, 7,200 bits compared
-``check-reset-x``                      PASS: no control output unknown from cycle 16 on
-``check-slvt``                         PASS: 20.81% of 209,562 cells
-``check-levels``                       figures of both levels at SS and FF (below)
-``check-ir``                           FAIL: VDD 5.80%, VSS 5.96% at 1.25 times
-                                       against 3%; switch core 0.46%
-``check-flat``                         FAIL in every mode and corner (below)
-=====================================  ==================================================
+==========================================  ==================================================
+Check                                       Result
+==========================================  ==================================================
+``check-scan-tile``, ``check-scan-top``     PASS: 36 chains of the top, 7,200 bits compared
+``check-reset-x``                           PASS: no control output unknown from cycle 16 on
+``check-slvt``                              PASS: 20.81% of 209,562 cells
+``check-levels``                            figures of both levels at SS and FF (below)
+``check-ir``                                FAIL: VDD 5.80%, VSS 5.96% at 1.25 times
+                                            against 3%; switch core 0.46%
+``check-flat``                              FAIL in every mode and corner (below)
+==========================================  ==================================================
 
 The top's level figures at SS (``build/checks/levels/top_slow.txt``)::
 

@@ -5,30 +5,35 @@ requests from the quadrant's 16 cores to their home LLC slice or snoop-filter ba
 quadrant or across the two inter-quadrant links, as 128-bit credit-based flits. The block is a
 row of eight instances of one hardened switch tile with an AXI4-Lite register block, a mask load
 engine, two link ends and an express channel at the ends. It is built in ASAP7 with
-OpenROAD-flow-scripts at 1.2 GHz (833 ps at SS, 0.63 V, 100 C). The design is not signed off.
+OpenROAD-flow-scripts at 1.2 GHz (833 ps at SS, 0.63 V, 100 C).
+
+Release 1.0 is commit 77f73d9. Both levels are signed off: the `signoff` command gives SIGNOFF
+PASS for the tile and for the top in the throughput and the transit power window, and the
+project's own checks pass (`runs/release_1_0.rst`).
 
 ![Routed top: eight tiles in a row, the express channel on M6 across them](runs/top/routed.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured figure, with the
-run that made it and the commit of its inputs. Runs are listed in `runs/index.rst`.
+The table gives each target of the specification against the measured figure of the release run,
+`make -j2 signoff` on an empty build of 77f73d9's inputs (`runs/release_1_0.rst`), unless the row
+names another run. Runs are listed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Tile setup at SS, with 5% OCV | 0 ps | +0.5 ps (sign-off, routed) | tile `scan_leaves`, 873efdd |
-| Tile hold at FF | 0 ps | +10.6 ps (sign-off, routed) | tile `scan_leaves`, 873efdd |
-| Top setup at SS | 0 ps | met at every corner, with and without the ECO stage (sign-off, routed); -330.0 ps on one scan hop at f30229a | top `closure_second` run 4, 480587e; top `signoff_second`, f30229a |
-| Top hold at FF | 0 ps | met at every corner after the ECO stage's 2,158 pads (sign-off's slack group); -32.0 ps on 886 endpoints before it | top `closure_second` run 4, 480587e |
-| Top slew at SS | 0.32 ns | met after the ECO stage (sign-off's electrical group); 97 pins over, worst 0.3588 ns, before it | top `closure_second` run 4, 480587e |
-| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | top 1.478% in the throughput window and 1.530% in the transit window at 1 x, worst rail, at 480587e before the ECO stage; summed 2.46% VDD, 2.54% VSS at 1.25 x at f30229a; tile 0.413% | top `closure_second` run 4, 480587e; top `signoff_second`, `make check-ir`, f30229a; tile `scan_leaves`, 873efdd |
-| SLVT share of cells | 28% | 21.34% of 205,133 cells, both levels routed | `make check-slvt`, f30229a |
-| Through hop | 3 cycles | 2 | bench `+test=latency`, cc06ccb |
-| Core injection to tile output | 4 cycles | 4 | bench `+test=latency`, cc06ccb |
-| Tile flits per cycle | 3.99 | 4.00 | bench `+test=workload`, cc06ccb |
-| Tile cells (planned 27,000) | 54,000 | 20,956 routed with 2,132 hold cells, 17,107 synthesized | tile `scan_leaves`, 873efdd |
-| Tile utilization | 52% | 51.5% at the floorplan, 58.2% routed | tile `scan_leaves`, 873efdd |
-| Top cells of its own (planned 15,000) | 30,000 | 25,974 routed with 1,226 hold cells, before the ECO stage's 2,158 hold pads | top `closure_second` run 4, 480587e |
+| Tile setup at SS, with 5% OCV | 0 ps | +0.5 ps (sign-off, routed) | release 1.0, 77f73d9 |
+| Tile hold at FF | 0 ps | +10.6 ps (sign-off, routed) | release 1.0, 77f73d9 |
+| Top setup at SS | 0 ps | +7.9 ps (sign-off, routed) | release 1.0, 77f73d9 |
+| Top hold at FF | 0 ps | +2.8 ps (sign-off, routed; +14.2 ps at SS) | release 1.0, 77f73d9 |
+| Slew at SS | 0.32 ns | met at both levels (sign-off's electrical group) | release 1.0, 77f73d9 |
+| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | summed 2.432% VDD, 2.149% VSS at 1.25 x; top 1.533% (transit) and 1.481% (throughput) at 1 x; tile 0.413% | release 1.0, `make ir-report`, 77f73d9 |
+| SLVT share of cells | 28% | 22.23% of 195,780 cells, both levels routed | release 1.0, `make check-slvt`, 77f73d9 |
+| Through hop | 3 cycles | 2 | release 1.0, sign-off's bench group, 77f73d9 |
+| Core injection to tile output | 4 cycles | 4 | release 1.0, sign-off's bench group, 77f73d9 |
+| Tile flits per cycle | 3.99 | 4.00 | release 1.0, sign-off's bench group, 77f73d9 |
+| Tile cells (planned 27,000) | 54,000 | 20,956 routed, 17,107 synthesized | release 1.0, 77f73d9 |
+| Tile utilization | 52% | 51.5% at the floorplan, 58.2% routed | tile `scan_leaves` (floorplan), 873efdd; release 1.0 (routed), 77f73d9 |
+| Top cells of its own (planned 15,000) | 30,000 | 28,132 routed, with the ECO stage's 2,158 hold pads; 15,968 synthesized | release 1.0, 77f73d9 |
 
 ## Status
 
@@ -38,21 +43,19 @@ are 117.72 by 59.94 um for the tile and 1,149.768 by 72.9 um for the top. The to
 (`runs/top/clock_trunk.rst`). An RTL change after the freeze needs a reason from a report, a
 review finding or a failing test, named in its commit.
 
-`make -j2 signoff` has run from a clean checkout of f30229a to both levels' GDS, their whole
-sign-off runs, the transit windows and the own checks (`runs/top/signoff_second.rst`). The top
-routes with no router violation and passes DRC, LVS and IR in the throughput window, and its run
-ends SIGNOFF FAIL on timing, clocks and slew: one scan hop across the row, the express channel's
-spans, ports fed straight into the tiles, and the error chain's clock slew.
+Release 1.0 (commit 77f73d9) is signed off at both levels. `make -j2 signoff` rebuilt it from an
+empty build folder in 232 minutes, and `signoff run --release` passed for each level and window
+on that build. `signoff/pending` is empty. The release's hand-off views are listed in
+`runs/handoff_manifest.txt` (`make handoff`), and its power-virus IR report is
+`runs/ir_report.rst` (`make ir-report`). The release run was made in the working checkout of
+4d4dbc9 with the pending list emptied as 77f73d9 commits it, and its synthesis stages came from
+an earlier start of the same inputs; `runs/release_1_0.rst` says so and lists what was not run.
 
-Since then the tile has been rebuilt with its chains along the clock leaves and a hold margin of
-16 ps, and gives SIGNOFF PASS in both power windows (`runs/tile/scan_leaves.rst`, 873efdd). The
-top's flow has its chains by region, the express repeaters on the M6 band, clock groups by channel
-and an ECO stage on the extracted routed top. The first run with all of them (db88b0a) did not
-route. With the express repeaters on their spans' tracks, repeaters inside the end units' edges,
-the top's M6 straps in line with the tiles' and the tracks counted at the kit's spacing to wide
-metal, the top routes with no violation in seven passes (run 4 of `runs/top/closure_second.rst`,
-480587e). Sign-off on that route before the ECO stage passes DRC, LVS, IR in the throughput window, the clock checks and setup (+7.9 ps), and misses hold by 32.0 ps at FF at the ports into the end units and the slew limit on 97 pins of the end units' queue select nets. The ECO stage then padded 2,158 endpoints and upsized 8 drivers, and on its database sign-off meets setup, hold and slew at every corner, but its routing, DRC and LVS checks fail (27,699 Min_Area and 3,517 corner spacing markers, 3 shapes missing from the GDS): the stage wrote its database after extracting it, which drops the router's patches, as sign-off's note says. The stage now writes first (ba2c35a), not yet rerun. Every miss stands in `signoff/pending` with its figure, and the design is
-not signed off.
+The route that closed is that of run 4 in `runs/top/closure_second.rst`: the express repeaters on
+their spans' M6 tracks, repeaters inside the end units' edges, the top's M6 straps in line with
+the tiles', and an ECO stage on the extracted routed top that pads the hold misses at the ports,
+upsizes the drivers of the last slew misses and routes again. The release run repeats run 4's
+global and detailed route pass for pass.
 
 ## Known weaknesses
 
@@ -60,27 +63,24 @@ These were found by runs or by reading, and stay open:
 
 - The top's clk trunk (`flow/top/clock_trunk.tcl`) reaches every tile pin through equal branches,
   but the register groups, the tile pins and aclk are evened out by chains of BUFx2 measured at SS
-  only, and the trunk's mean arrival is still near 580 ps at SS (`runs/top/clock_groups.rst`).
-- The top's chains by region still have 26 hops longer than one tile pitch (the longest 176 um),
-  and three scan inputs missed setup into their first flop by up to 54 ps at global route in the
+  only, and the mean arrival at SS is still 535.6 ps for clk and 573.4 ps for aclk in the release
+  run's sign-off (`runs/top/clock_groups.rst`).
+- The top's chains by region still have 28 hops longer than one tile pitch (the longest
+  172.8 um) in the release run, and three scan inputs missed setup into their first flop by up to 54 ps at global route in the
   scan record's run. The shift constraints name chain 35 as the aclk chain, which holds only
   because the stitch gives the smaller clock the last chain (`runs/top/scan_hops.rst`).
 - At global route the resizer's hold repair stops on the first of about a thousand hold misses
   at the ports for its whole run (RSZ-0064), and setup repair swaps hold cells for fast buffers,
   so the top reaches its detailed route with hold at about -42 ps at FF, and the ECO stage pads
   every such endpoint after the route (`runs/top/closure_second.rst`, section 6).
-- The ECO stage's database of run 4 fails sign-off's routing, DRC and LVS checks, because the
-  stage wrote it after `extract_parasitics`, which drops the detailed router's patches
-  (`runs/top/closure_second.rst`, section 8). The stage writes first since ba2c35a; that order
-  has not run yet. The stage's first run, on f30229a, had the same order and was judged by the
-  timing group alone.
 - The end units' queue select nets reach 97 pins over the slew limit after the detailed route
-  (worst 0.3588 ns against 0.32 ns), though the global route's design repair read them inside the
+  of run 4 (worst 0.3588 ns against 0.32 ns in sign-off; 103 pins in the flow's own reading of
+  the release run), though the global route's design repair read them inside the
   limit with 10% in hand. The ECO stage's upsizing of their drivers clears them, but it cannot
   split a net.
 - The resizer's setup repair leaves the paths from `quadrant_id`, which are held to two `clk`
   periods by a `set_max_delay` without a clock, at -15 to -34 ps at global route.
-- The ECO stage routes every signal net again, about an hour: routing only the nets of changed
+- The ECO stage routes every signal net again, 39 minutes in the release run: routing only the nets of changed
   cells, with the rest of the wires in place, gave 381,366 violations a fifth of the way through
   the router's first pass. Upsizing every gate on failing setup paths made setup worse, so the
   stage repairs only slew and hold (`runs/top/eco_stage.rst`).
@@ -98,8 +98,10 @@ These were found by runs or by reading, and stay open:
   inputs, which limit.
 - The tile repairs hold to 16 ps because flat timing at the top reads a hop from one tile into
   the next 14.5 ps worse than the tile alone, while paths inside a tile read the same. Flat timing
-  of run 4's route (480587e, before the ECO stage) reads register to register hold at +1.9 ps
-  at FF. Above about 17 ps every scan hop
+  of the release reads register to register hold at +3.7 ps at FF, and port paths at -50.4 ps of
+  setup at SS, which the check prints and does not judge, since the flat netlist's mean clock
+  arrival, which the port budgets count from, takes in the tiles' registers
+  (`runs/release_1_0.rst`, section 3). Above about 17 ps every scan hop
   inside one clock leaf would need a hold cell.
 - The interface specification bounds an error bit's setting to 24 `clk` cycles, so the cycle in
   which an event meets a write of 1 to `ERROR` cannot be seen at the ports, and the bench sweeps
@@ -125,7 +127,7 @@ KLayout. `make model` also needs rumur (Debian package `rumur`).
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-abstract`, `make top-views` | each level to GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make tile-signoff`, `make top-signoff` | the whole sign-off run of a level |
-| `make -j2 signoff` | both levels from a clean checkout to GDS, their whole sign-off runs, the transit power window of each, and the project's own checks; a level that fails does not stop the rest, and the target fails at the end |
+| `make -j2 signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each in the throughput and in the transit power window, and the project's own checks; a level that fails does not stop the rest, and the target fails at the end |
 | `make top-eco` | the top's post-route stage: extraction, hold pads and a new detailed route, between `top-route` and `top-final` |
 | `make check-own` | the project's own checks (reset X, scan shift, SLVT, level figures, summed IR, flat timing, the placed top's floorplan and scan hops, the express spans) |
 | `make ir-report`, `make handoff` | from finished builds of commit `BUILD_COMMIT`: the power-virus IR report `runs/ir_report.rst`, and every hand-off view of both levels in `build/handoff` with its manifest |
