@@ -52,7 +52,7 @@ TOP_PLACE_INPUTS := $(TOP_KEYS)/floorplan flow/top/report_place.tcl flow/common/
   flow/common/scan_chains.tcl
 
 TOP_CTS_INPUTS   := $(TOP_KEYS)/place flow/top/cts.mk flow/common/pre_cts.tcl flow/top/pre_cts.tcl flow/top/clock_trunk.tcl \
-  flow/top/post_cts.tcl flow/top/place_common.tcl \
+  flow/top/post_cts.tcl flow/top/clock_leaves.tcl flow/top/place_common.tcl \
   flow/top/balance_clocks.tcl flow/common/repair.tcl
 TOP_GRT_INPUTS   := $(TOP_KEYS)/cts flow/top/pre_global_route.tcl flow/top/global_route.tcl flow/top/hold_pads.tcl \
   flow/top/express_routes.tcl flow/top/report_express.tcl flow/top/place_common.tcl

@@ -16,7 +16,22 @@ export TOP_TRUNK_SPAN         = 70
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_ROOT)/flow/top/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 8
+
 export SETUP_SLACK_MARGIN     = 0
+
+# aclk paths keep this many ps more at the global route's last setup repair
+# (global_route.tcl). In run 4 of the trunk rebuild record the register
+# block's read path, s_axi_araddr into s_axi_rdata, kept +0.9 ps on the
+# global routes and read -3.6 ps once routed and extracted (-3.0 ps at
+# sign-off); no clk path drifted below zero. A margin of 15 ps on every
+# path (trial run 5) took the hold delay cell off the east link's credit
+# input, which then missed hold by 11.5 ps with too little setup left for
+# a pad, so the margin is held to aclk.
+export TOP_ACLK_SETUP_MARGIN  = 15
+
+# Leaf nets of the tree builder whose loads stand further than this from
+# their buffer, in um (x plus y), get a repeater (clock_leaves.tcl).
+export TOP_CLOCK_LEAF_REACH   = 50
 
 # The link ends' skid buffers and queues capture straight from a link port
 # or an end tile, and their taps come this many ps at SS before the rest of

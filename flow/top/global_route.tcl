@@ -60,7 +60,17 @@ express_band_routes
 # setup, so setup is repaired once more without removing buffers.
 estimate_parasitics -global_routing
 repair_design -slew_margin 25 -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+# aclk's paths, the register block's, are repaired with TOP_ACLK_SETUP_MARGIN
+# more of clock uncertainty, which is then set back to the SDC's figure.
+set handle [open $::env(TOP_FUNC_SDC)]
+set text [read $handle]
+close $handle
+if {![regexp {set_clock_uncertainty -setup +([0-9.]+) +\[all_clocks\]} $text -> uncertainty]} {
+  utl::error FLW 962 "no setup uncertainty for all clocks in $::env(TOP_FUNC_SDC)"
+}
+set_clock_uncertainty -setup [expr {$uncertainty + $::env(TOP_ACLK_SETUP_MARGIN)}] [get_clocks aclk]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+set_clock_uncertainty -setup $uncertainty [get_clocks aclk]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \

@@ -9,6 +9,7 @@
 # The clocks from the placement constraints are propagated and evened out
 # first, so that the port delays below count from the balanced tree.
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] balance_clocks.tcl]
 
