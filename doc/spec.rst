@@ -794,6 +794,12 @@ in front of its six skid entries. ``aclk`` runs through a copy of the clk path f
 root to the west end's node (the same cells and span lengths, folded inside the west end), so that
 the two clocks scale alike between corners.
 
+Below the taps the tree builder builds the trees. A few registers far from the rest of their tap,
+such as the reset registers on the south edge, can hang on a leaf buffer 80 um away, which costs
+their clock pins more slew than the limit of 60 ps at TT. Every load of a leaf that stands more
+than 50 um (x plus y) from its buffer is therefore moved behind one more BUFx12f, placed halfway
+between the buffer and those loads, before the taps are balanced.
+
 The estimate below takes each trunk stage from release 1.0's routed top (sign-off parasitics, the
 west half's stages at FF and the east half's at SS, which were the faster and the slower): 22.5 ps
 at FF and 34.1 ps at SS, with the clock port and root 19 ps at FF and 33 ps at SS. A pin stage that
@@ -931,6 +937,12 @@ record "Causes of the top's port hold misses" measures, and, on paths from ports
 FF between the reference register that the SDC chose with both corners loaded and the register
 nearest the mean at FF alone, which sign-off chooses. The ECO stage pads the misses left after
 the detailed route in the same way, on the extracted routes.
+
+The global route's last setup repair gives ``aclk``'s paths 15 ps more clock uncertainty than the
+SDC does. The register block's read path, from ``s_axi_araddr`` through the address decode into
+``s_axi_rdata``, lost about 4 ps from the global routes to the extracted route, more than any
+``clk`` path. A like margin on every path would take hold cells off link inputs whose setup is
+then too short to pad.
 
 11 Power grid and IR drop
 =========================

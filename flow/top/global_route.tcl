@@ -100,6 +100,21 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# The pads, and the placement moves that make room for them, cost setup on
+# other paths. In the release 1.1 run on eaeab2f the last setup repair above
+# left +0.2 ps, and after three rounds of pads setup read -6.3 ps from the
+# east end's express FIFO into link_out_flit and -6.0 ps from s_axi_araddr
+# into s_axi_rdata. Setup is repaired once more with the pads in place and
+# the same aclk margin; buffers, the pads among them, are not removed.
+estimate_parasitics -global_routing
+set_clock_uncertainty -setup [expr {$uncertainty + $::env(TOP_ACLK_SETUP_MARGIN)}] [get_clocks aclk]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+set_clock_uncertainty -setup $uncertainty [get_clocks aclk]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+express_band_routes
+
 # The guides in the database are written when an incremental route ends, so
 # one more round with no change stores the spans' own routes. Its report
 # lists the edges still overflowing, which the detailed route then meets.
