@@ -106,9 +106,18 @@ for {set round 0} {$round < 4} {incr round} {
 # east end's express FIFO into link_out_flit and -6.0 ps from s_axi_araddr
 # into s_axi_rdata. Setup is repaired once more with the pads in place and
 # the same aclk margin; buffers, the pads among them, are not removed.
+# Estimated on the global routes alone, the pads' database edits left the
+# estimator's set of changed nets standing and the repair stopped on
+# EST-0104 (inconsistent parasitics state); an estimate from the placement
+# first empties that set. Should the repair still refuse, the stage goes on
+# without it and says so.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 set_clock_uncertainty -setup [expr {$uncertainty + $::env(TOP_ACLK_SETUP_MARGIN)}] [get_clocks aclk]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+               -skip_buffer_removal -verbose} message]} {
+  utl::warn FLW 955 "setup repair after the hold pads did not run: $message"
+}
 set_clock_uncertainty -setup $uncertainty [get_clocks aclk]
 global_route -start_incremental
 detailed_placement
