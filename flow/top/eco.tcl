@@ -138,11 +138,69 @@ utl::info FLW 995 "ECO slew: $upsized drivers upsized, [dict size $left] left at
 # the last hold misses are padded by database edits (hold_pads.tcl), in up
 # to four rounds on the same extraction.
 source [file join [file dirname [info script]] hold_pads.tcl]
+
+# An endpoint without the setup for a pad in front of it may still take
+# one further up its hold path, in front of an input pin that keeps the
+# setup. In trial run 6 of the trunk rebuild record two error bits of the
+# register block, captured by aclk from clk registers, kept -1.2 ps of hold
+# at FF after this stage: their D pins also end the register block's write
+# path, which leaves them too little setup for a pad. Each endpoint still
+# under its margin takes one pad in front of the latest input pin of its
+# hold path, short of the endpoint, that keeps 60 ps of setup at SS and
+# belongs to no register or clock net.
+proc path_pad_round {prefix margin port_margin} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max $port_margin \
+                  -group_path_count 5000 -endpoint_path_count 1] {
+    set wanted $margin
+    if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
+      set wanted $port_margin
+    }
+    if {[get_property $path slack] < $wanted} {
+      set names {}
+      foreach point [get_property $path points] {
+        lappend names [get_full_name [get_property $point pin]]
+      }
+      lappend misses $names
+    }
+  }
+  set added 0
+  set padded {}
+  foreach names $misses {
+    foreach name [lreverse [lrange $names 1 end-1]] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isSequential]
+          || [[$iterm getInst] isBlock] || [$iterm getNet] eq "NULL"
+          || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[get_property $pin slack_max] < 60} {
+        continue
+      }
+      if {![dict exists $padded $name]} {
+        insert_pad [$iterm getNet] [list $iterm] ${prefix}_[incr ::pad_count]
+        dict set padded $name 1
+        incr added
+      }
+      break
+    }
+  }
+  utl::info FLW 984 "[llength $misses] endpoints under their margin, $added pads further up their paths"
+  return $added
+}
+
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set port_margin [port_margin $hold_margin]
 for {set round 0} {$round < 4} {incr round} {
   set added [pad_round hold_pad $hold_margin $port_margin]
-  utl::info FLW 991 "ECO hold round $round: $added delay cells in front of endpoints"
+  if {$added == 0} {
+    set added [path_pad_round hold_path_pad $hold_margin $port_margin]
+  }
+  utl::info FLW 991 "ECO hold round $round: $added delay cells"
   if {$added == 0} {
     break
   }
