@@ -274,3 +274,70 @@ limit on two pins. ``aclk`` sits about 80 ps after ``clk`` since the trunk got i
 the rule is now on the ``aclk`` copy too, untried. ``clock_power_mw`` rose from 4.29 to 4.51 in the
 throughput window; the transit window was not run. None of these runs is a release, and release
 1.1 is still to be built from a clean checkout by ``make -j2 signoff``.
+
+10 Runs 5 and 6, and the tile's slew margin
+-------------------------------------------
+
+Runs 5 and 6 started from run 4's placement, on the same tile views, to try the fixes for run 4's
+misses of setup at SS and clock slew at TT. Both put a repeater in front of the far loads of every
+tree-builder leaf longer than 50 um (``clock_leaves.tcl``): it found the leaf that fed the reset
+registers of tile 0 and of the west end from 82 um away, and a like leaf of the east end's
+registers, and no other. Run 5 repaired setup to a margin of 15 ps on every path. Its global route
+ended with setup at +1.2 ps and hold at -11.5 ps at FF, from ``east_out_credit`` into
+``u_east_end/link_credits[2]``: the setup repair had taken out the HB4xp67 hold cell that run 4
+kept on that path, and left the endpoint with 22.1 ps of setup, too little for a pad. Run 5 was
+stopped there. Run 6 (commit e15965e) held the 15 ps to ``aclk``, as more clock uncertainty
+during the global route's last setup repair, and kept no margin on ``clk``.
+
+====================================== ============= ============= =============
+Figure (flow, global route)            Run 4         Run 5         Run 6
+====================================== ============= ============= =============
+setup at SS                            +0.9 ps       +1.2 ps       +0.5 ps
+hold at FF                             +0.9 ps       -11.5 ps      +0.9 ps
+register block's read path, setup                                  +17.3 ps
+hold pads (cells)                      238           346           239
+endpoints left under their margin      387           393           391
+overflowing edges                      0             0             0
+====================================== ============= ============= =============
+
+In run 6 the worst setup path at global route is ``west_in_flit[21]`` into the west skid buffer
+and the worst hold ``west_out_credit`` into ``u_west_end/link_credits[2]``. Of the 391 endpoints
+left under the port margin of 13 ps, 382 are ports into the tiles (``inj_flit`` 314, ``cpl_tag``
+40, ``inj_valid`` 16, ``cpl_valid`` 6, ``flt_credit`` 6), with +1.3 to +6.7 ps of hold and 20
+to 60 ps of setup, under the 60 ps that a pad needs: the window of the tile's input figures,
+not the top's paths, holds these endpoints where they are. Run 6 routed with no violation in 45
+minutes at 7 threads beside two other routes. Before its ECO stage the flow read setup -1.5 ps
+at SS and hold +20.8 ps at SS and +3.6 ps at FF, both corners loaded: the hold misses from
+``clk`` into ``aclk`` that runs 3 and 4 had before their ECO stage (-39.7 ps) were gone, with
+the spacing rule on the ``aclk`` copy of the trunk. The ECO stage padded 61 endpoints with 60
+cells in one round and routed the 120 nets of the changed cells again. The flow then read setup
+-2.4 ps at SS and hold -1.2 ps at FF.
+
+Sign-off's ``slack`` and ``clocks`` groups alone were run on run 6, throughput window, on the
+views of run 4's tile. ``clocks`` passed: the leaf repeaters took the reset registers' clock slew
+under the limit. ``slack`` failed on two misses:
+
+* setup -4.2 ps at SS from ``west_in_flit[25]`` into ``u_west_end/u_skid/g_entry[4].data[25]``,
+  three endpoints, a path class that kept +0.5 ps at global route. The link inputs into the
+  skid buffers count from the ports' reference register, which sign-off chooses at each corner
+  alone and the flow with both corners loaded; the flow's stages read the two 3.3 to 4.0 ps
+  apart at FF (FLW-0993), and the drift of these paths matches such a shift at SS;
+* hold -1.2 ps at FF from ``error_event[15]`` into ``u_axi_regs/error[15]``, and on
+  ``error[10]``, paths from ``clk`` into ``aclk``. The flow read the same misses after its ECO
+  stage, which had left them unpadded: their D pins also end the register block's write path,
+  so they lack the 60 ps of setup that a pad in front of them needs.
+
+The ECO stage now puts a pad further up such a path, in front of the latest input pin of the hold
+path that keeps the setup (commit 00085db). Run again on run 6's routed top up to its pads, the
+stage put in 60 pads in front of endpoints and 2 further up the error bits' paths, and read hold
++5.5 ps at FF before its route. The setup miss into the skid buffers has no fix in the flow yet.
+
+The tile on the slice-side budget of 465 ps had two pins of one select net over the slew limit.
+That net, 90 loads on one INVx8 in ``g_inject[1].u_inject``, read 196 ps on the global routes and
+326 ps once routed, 1.67 times as much. The tile's global route now repairs with 45% of the slew
+limit in hand (``flow/tile/pre_global_route.tcl``, commit 4802a64). Routed again from the built
+tree, the tile took 380 buffers on 194 nets (+2.2% of area) at global route, routed in 41
+minutes at 8 threads, and sign-off's ``slack`` group passed with setup +4.6 ps at SS and hold
++11.5 ps at FF. Its ``electrical`` group found no pin over a limit and failed only on the pending
+row of the old miss, which that run's checkout still held (the row must go once nothing fails
+under it).
