@@ -19,3 +19,13 @@ unset_case_analysis [get_ports scan_en]
 # sign-off modes (0 in func, 1 in shift), so neither mode times them, and at
 # the functional period they would hold back setup and hold repair.
 set_false_path -from [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+# Flow only. The end units' queue and skid read selects, one buffer to 62
+# and to 85 loads, routed up to 24 ps slower than the global routes had
+# them (release 1.1 run, u_east_end/link_out_flit), since the repair only
+# buffered them for slew. With a fanout limit the design repair builds them
+# into trees.
+set_max_fanout 32 [current_design]

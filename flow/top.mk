@@ -39,8 +39,10 @@ define top-key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-TOP_SYNTH_INPUTS := $(TOP_SOURCES) designs/top.json constraints/top_func.sdc flow/top/config.mk \
-  flow/top/synth_blackbox.tcl
+# The flow's synthesis copies constraints/top_flow.sdc into the results, and
+# every later stage reads that copy, so the file is an input of synthesis.
+TOP_SYNTH_INPUTS := $(TOP_SOURCES) designs/top.json constraints/top_func.sdc constraints/top_flow.sdc \
+  flow/top/config.mk flow/top/synth_blackbox.tcl
 
 TOP_FLOORPLAN_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc \
   flow/top/config.mk flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl \
