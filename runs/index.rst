@@ -53,6 +53,10 @@ top trunk 1           top    routed           -14.1     -49.5     +3.7     75   
 top trunk 3           top    routed           -27.8     -186.0    -9.6     0        0
 tile budget 465       tile   sign-off         +8.5      0         +12.2    0        0      3,855 um2
 top trunk 4           top    global route     +0.9                +0.9     0
+top trunk 5           top    global route     +1.2                -11.5    0
+top trunk 6           top    sign-off, part   -4.2      -7.2      -1.2     0        0
+tile release 1.1 r1   tile   sign-off         +4.6      0         +11.5    0        0      3,939 um2
+top release 1.1 r1    top    sign-off         -23.7     -104.0    -4.5     0        0      4,822 um2
 ===================== ====== ================ ========= ========= ======== ======== ====== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
@@ -81,7 +85,11 @@ The ``trunk`` runs are runs 1, 3 and 4 of ``runs/top/trunk_rebuild.rst``, the fi
 release 1.1 work, each in a build folder of its own; their figures are the flow's at global route,
 with both corners loaded, and their DRC count the detailed router's. ``tile budget 465`` is the
 tile built again with a slice-side input budget of 465 ps; its figures are sign-off's, which
-failed on two pins 2% over the slew limit. Overflow is the global router's count of overflowing
+failed on two pins 2% over the slew limit. ``trunk 5`` and ``trunk 6`` are runs 5 and 6 of the same
+record, from run 4's placement; ``trunk 6`` was routed and judged by sign-off's ``slack`` and
+``clocks`` groups alone. ``release 1.1 r1`` is the first release run of release 1.1, ``make -j2
+signoff`` on a fresh clone (``runs/release_1_1.rst``); its figures are sign-off's, and the tile's
+equal those of the tile routed again with the slew margin of 45% in the trunk record. Overflow is the global router's count of overflowing
 edges. The top's first two placements used a
 stand-in abstract of the tile, so their figures are
 estimates. Records are in ``runs/tile/`` and ``runs/top/``, and the project's own checks are

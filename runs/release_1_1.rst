@@ -1,0 +1,239 @@
+Release 1.1
+===========
+
+Release 1.1 is not released. This record gives its first release run, the
+command ``make -j2 signoff SIGNOFF_FLAGS=--record`` on a fresh clone, with
+its verdicts, figures and times, what it missed against the targets of the
+release, and what was not run. Release 1.0 (commit 77f73d9) stays the
+released design.
+
+1 The run
+---------
+
+The run was made in a fresh clone of commit eaeab2f, in a folder with
+nothing beside the checkout, with ``build/`` a link to an empty folder and
+HOME an empty folder. Its top was started three times. Each later start
+pulled the commits that the run before it had called for into the same
+clone, and ``make`` ran again only the stages whose inputs' content had
+changed:
+
+============ ========= ==================================================================
+Start        Commit    What happened
+============ ========= ==================================================================
+03:09        eaeab2f   tile, synthesis to views and its sign-off; top to global route,
+                       which ended with setup -6.3 ps after the hold pads; stopped
+04:28        45c70c9   top global route again, with a setup repair after the pads; it
+                       stopped on EST-0104 (inconsistent parasitics state)
+05:00        3d21195   top global route again, the estimate taken from the placement
+                       first; 00085db (the ECO stage's pads further up a hold path)
+                       was pulled in while the detailed route ran, before the ECO stage
+============ ========= ==================================================================
+
+Between eaeab2f and 00085db only ``flow/top/global_route.tcl``,
+``flow/top/eco.tcl``, the specification and the records changed. The tile's
+stages and the top's stages up to the tree therefore ran on the same inputs
+as at 00085db, the top's global route ran on 3d21195's, whose stage inputs
+equal 00085db's, and the ECO stage and every later stage on 00085db. The
+build is that of 00085db by the stages' content keys; it is not a single
+run of a fresh clone of 00085db, and the record says so.
+
+Times are the machine's clock on 2026-12-22, read from the stages' logs.
+
+============================== ============ =========== ======================================
+Part                           Start        End         Threads
+============================== ============ =========== ======================================
+tile, synthesis to views       03:09        04:08       8 (detailed route 41 minutes)
+tile sign-off                  04:08        04:18       the tool's own
+top, synthesis to the tree     03:09        04:19       4
+top global route (third)       05:00        05:09       12
+top detailed route             05:10        05:42       12 (0 violations)
+top ECO stage                  05:43        06:10       12 (0 violations)
+top final stage and views      06:10        06:17       4
+top sign-off, throughput       06:17        06:43       the tool's own
+============================== ============ =========== ======================================
+
+Beside the run, for parts of it, ran the trial runs 6 and 7 of the trunk
+rebuild record and a CI run at low priority.
+
+2 Verdicts
+----------
+
+``make -j2 signoff`` in the throughput window::
+
+    SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL top-throughput (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``lock`` is not applicable since nothing stands beside the clone, and
+``record`` since the run wrote its figures. The top failed on ``slack``
+alone::
+
+    fail setup/func/SS: -0.023693 ns (at least 0), u_east_end/u_queue/read_slot[1]$_SDFFE_PN0P_/QN to u_east_end/link_out_flit[127]$_DFF_P_/D; 16 of 17958 endpoints miss, by 0.104 ns in all
+    fail hold/func/FF: -0.004519 ns (at least 0), inj_valid[7] to g_tile[3].u_tile/inj_valid[1]; 3 of 17942 endpoints miss, by 0.009053 ns in all
+
+The same hold miss stands in the shift mode. Every other group passed,
+``clocks`` (the clock slew that failed run 4), ``levels`` and ``electrical``
+among them. Section 5 gives the transit window and the project's own
+checks.
+
+3 Causes of the two misses
+--------------------------
+
+**Setup, -23.7 ps at SS.** The path runs from the east end's queue read
+slot through two high-fanout nets, one BUFx5 to 62 loads and one BUFx10 to
+85 loads, into ``link_out_flit``. The global route's last setup repair left
+it at +0.2 ps; routed and extracted it read -23.7 ps in the flow's ECO stage
+as in sign-off. The BUFx10's net alone costs 155 ps to its far loads, and
+the AND2 behind it 141 ps with its wire: the routed wires of the select
+nets are far slower than the global routes estimated, as release 1.0 found
+for their slew. The design repair buffers these nets for slew and cap
+only, since neither the Liberty nor the SDC limits fanout.
+
+**Hold, -4.5 ps at FF.** ``inj_valid`` into tile 3's pins, three endpoints.
+The global route left 80 endpoints under their margin without a pad, most
+of them ports into the tiles, whose setup at SS (20 to 60 ps in run 6) is
+too short for a pad. The ECO stage put in 106 pads in four rounds (100, 2,
+3 and 1), the last 4 further up their paths, and ended its rounds with 18
+endpoints under their margin. The port margin also carries the distance between the flow's
+reference register and sign-off's, which was 13.0 ps at FF in this run (3.3
+to 4.0 ps in runs 4 and 6): the reference that the SDC chooses with both
+corners loaded moved far from the register nearest the mean at FF.
+
+The tiles' lead over the top's mean at FF, which the flow set at 7.2 ps
+after the tree, came out at -2.9 to +7.2 ps after the route (hold causes,
+``make hold-causes`` on the sign-off run's database at FF): tiles 0, 2 and
+3, the west half, drifted later than the top's registers. Port-to-tile hold
+wants a lead of at least 7.1 to 9.1 ps at FF for 8 ps of margin, and
+port-to-tile setup at SS (+21.2 ps at worst, on ``flt_credit`` into tile 7)
+allows up to about 21 ps at SS, some 13 ps at FF. A lead aimed at 12 ps at
+FF would sit inside both; this run did not try it.
+
+4 Figures
+---------
+
+From the reports of the runs of section 2, throughput window. Setup is read
+at SS and hold at FF, in the functional mode.
+
+=================================== ================== ==================
+Figure                              tile               top
+=================================== ================== ==================
+setup at SS                         +4.6 ps            -23.7 ps
+setup at TT / FF                    +72.2 / +105.5 ps  +116.4 / +169.3 ps
+hold at FF                          +11.5 ps           -4.5 ps
+hold at SS / TT                     +23.8 / +16.3 ps   +19.5 / +5.3 ps
+shift setup at SS                   +4,521.2 ps        +438.3 ps
+clock skew                          47.3 ps            75.2 ps
+port registers from the mean        25.3 ps            30.4 ps
+clock slew (TT)                     32.5 ps            26.4 ps
+``clk`` mean at SS / TT / FF        220.1 / 160.5 /    490.7 / 375.7 /
+                                    127.8 ps           311.1 ps
+``aclk`` mean at SS / TT / FF                          512.0 / 398.0 /
+                                                       332.1 ps
+placed cells                        21,202             26,004 of its own
+cell area                           3,939.3 um2        4,822.1 um2
+utilization (routed)                59.4%              75.7%
+wire                                158.1 mm           536.1 mm (279.4 on M6)
+router violations, DRC              0, 0               0, 0
+``clock_power_mw``                  4.05               4.54
+``power_mw``                        20.07              179.79
+IR, worst rail                      0.453%             1.489%
+=================================== ================== ==================
+
+Against release 1.0 the top has 2,128 fewer cells, the same power within
+0.3%, and ``aclk`` 21.3 ps after ``clk`` at SS, where runs 3 and 4 of the
+trunk record had it 80 ps after; the clock skew of the top rose from 52.0 to
+75.2 ps. The tile has 246 cells and 75.4 um2 more than release 1.0's, the
+buffers of its slew margin, and 4.1 ps more setup.
+
+5 Transit window and the project's own checks
+---------------------------------------------
+
+``make -j2 signoff`` ran both transit windows whole::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL top-transit (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The top's transit window failed on the same two misses. In that window the
+tile read 20.10 mW (``clock_power_mw`` 4.06) and 0.454% of drop, and the top
+200.12 mW (``clock_power_mw`` 4.99) and 1.541%, against release 1.0's 199.66
+mW, 4.78 mW and 1.533%.
+
+``make check-own`` ran at the end of the same command::
+
+    RESET XCHECK PASS: no control output unknown from cycle 16 to 64
+    SLVT SHARE PASS: 22.42% of 195620 cells, each level under 28%
+    SCAN SHIFT PASS: 4 chains, 800 bits compared
+    SCAN SHIFT PASS: 36 chains, 7200 bits compared
+    LEVEL FIGURES PASS: tile slow / tile fast / top slow / top fast
+    IR SUM PASS: every rail within 3.0% at 1.25 times, tile and top summed
+    EXPRESS CHECK PASS: 2080 spans on M6 in the band, slew within 320.0 ps
+    FLAT TIMING FAIL: func at slow: setup register to register -23.7 ps, setup every path -23.7 ps
+    FLAT TIMING FAIL: func at fast: hold input to register -4.0 ps, hold every path -4.0 ps
+    FLAT TIMING PASS: shift at slow
+    FLAT TIMING FAIL: shift at fast: hold input to register -4.0 ps, hold every path -4.0 ps
+
+Flat timing, both levels' netlists with each tile copy's parasitics, port
+paths counted from the mean of the top's own registers (490.7 ps at SS,
+311.1 ps at FF for ``clk``):
+
+===== ====== =============== =============== ============= ==============
+Mode  Corner Setup, reg-reg  Setup, any path Hold, reg-reg Hold, any path
+===== ====== =============== =============== ============= ==============
+func  SS     -23.7 ps        -23.7 ps        +23.0 ps      +19.5 ps
+func  FF     +253.5 ps       +169.6 ps       +2.8 ps       -4.0 ps
+shift SS     +9,117.0 ps     +401.0 ps       +23.0 ps      +19.5 ps
+shift FF     +9,420.5 ps     +838.7 ps       +2.8 ps       -4.0 ps
+===== ====== =============== =============== ============= ==============
+
+Flat timing judges every path in both modes at SS and FF, and agrees with
+sign-off: the setup miss is the same path, and the hold miss from the inputs
+is the port-to-tile miss, read 0.5 ps better with the tile's registers in
+place of its view.
+
+6 What failed or was not run
+----------------------------
+
+- The top failed sign-off on setup (-23.7 ps at SS) and hold (-4.5 ps at
+  FF), in both windows, and flat timing with it. ``signoff/pending`` lists
+  both.
+- Release 1.1's targets missed in this run, beside those two: the tile
+  pins spread 12.4 ps at SS and 10.1 ps at FF (target 10 ps), hold at global
+  route -1.1 ps (target 13 ps), and 106 hold pads after the detailed route
+  (target 100).
+- ``signoff run --release`` was run for the tile only (section 7); the
+  top, failing ``slack``, was not.
+- ``make ir-report`` and ``make handoff`` were not run on this build, since
+  it is not a release; ``runs/ir_report.rst`` and
+  ``runs/handoff_manifest.txt`` stay release 1.0's, and so do the
+  integration notes' clock arrivals.
+- ``runs/signoff.csv`` stays release 1.0's: the run's ``--record`` wrote its
+  figures in the clone, and they are not committed while the top fails.
+- ``make model`` (the ordering protocol models) was not run.
+
+7 The tile's release sign-off
+-----------------------------
+
+``signoff run --release`` was run in the clone for the tile in each window,
+each with its own output folder, after ``make -j2 signoff`` had ended::
+
+    SIGNOFF PASS tile: 27 passed (throughput window)
+    SIGNOFF PASS tile: 27 passed (transit window)
+
+The tile of this run is thus released-ready on its own; the top, which
+failed ``slack``, was not given ``--release``.
+
+8 Next
+------
+
+The misses of this run and the fixes that the record gives them, in the
+order of the next run:
+
+- Hold from the ports into the tiles at FF (-4.5 ps): the tiles' lead over
+  the top's register mean at FF, set to 8 ps after the tree, came out -2.9
+  to +7.2 ps after the route, where hold needs about 9 ps; the setup side
+  of the same paths had +21.2 ps at SS, room for a lead of about 12 ps.
+- Setup into ``link_out_flit`` at SS (-23.7 ps): the fanout limit of 32 in
+  the flow's constraints, which trial run 7 of the trunk record read at
+  +3.2 ps after its detailed route.
+- The flow's reference register for port budgets, chosen with both corners
+  loaded, against sign-off's, chosen at each corner alone (3.3 to 13.0 ps
+  apart at FF).

@@ -13,6 +13,12 @@ project's own checks passed in the release run (`runs/release_1_0.rst`). The fla
 has since been made to judge port paths too, and fails on that build by up to 14 ps (see the
 weaknesses).
 
+Release 1.1, the top's clock trunk rebuilt and its hold padded before the route, is not released.
+Its first release run, `make -j2 signoff` on a fresh clone (`runs/release_1_1.rst`, build of
+00085db), gave SIGNOFF PASS for the tile and SIGNOFF FAIL for the top on `slack` alone: setup
+-23.7 ps at SS on the east end's queue selects into `link_out_flit`, and hold -4.5 ps at FF on
+`inj_valid` into tile 3. Every other group of the top passed, clock slew and levels among them.
+
 ![Routed top: eight tiles in a row, the express channel on M6 across them](runs/top/routed.png)
 
 ## Targets and results
@@ -55,14 +61,36 @@ an earlier start of the same inputs; `runs/release_1_0.rst` says so and lists wh
 
 Release 1.0 is rebuilt from its own commit: `git checkout 77f73d9 && make -j2 signoff`. The
 flow of the current commit is that of the release 1.1 work, not yet released: the top's clk trunk
-of the specification's section 10.6, the clock pins under the middle channel, hold pads before the
-detailed route, the ECO stage's route of the changed nets, the tile's views with the derates of
-its own paths, and the tile's slice-side input budget of 465 ps. Its runs so far are recorded in
-`runs/top/trunk_rebuild.rst`; none has been through `make -j2 signoff`. The whole sign-off of its
-run 4 in the throughput window failed on setup (-3.0 ps at SS in the register block's read path),
-clock slew (62.5 ps at TT on two pins), and the rebuilt tile's two slew pins, and passed hold
-(+3.7 ps at FF), every port budget and the IR limit with 26,138 cells of the top's own against
-release 1.0's 28,132. `signoff/pending` lists each miss.
+of the specification's section 10.6 with repeaters on the tree builder's long leaves, the clock
+pins under the middle channel, hold pads before the detailed route with a setup repair after
+them, the ECO stage's route of the changed nets and its pads further up a hold path, the tile's
+views with the derates of its own paths, and the tile's slice-side input budget of 465 ps with a
+slew margin of 45% at its global route. Its trial runs are recorded in
+`runs/top/trunk_rebuild.rst`, and its first release run in `runs/release_1_1.rst`: the tile passed
+sign-off, and the top failed on setup and hold only (first section). `signoff/pending` lists each
+miss.
+
+### Release 1.1 targets
+
+The targets of release 1.1 against release 1.0, from the first release run of 1.1 (build of
+00085db, `runs/release_1_1.rst`), throughput window unless named.
+
+| Target | Release 1.0 | Release 1.1, run 1 | Met? |
+|---|---|---|---|
+| SIGNOFF PASS, tile | pass | pass (26 passed) | yes |
+| SIGNOFF PASS, top, throughput and transit | pass | fail on `slack` in both windows (27 passed each) | no |
+| Top setup at SS, at least release 1.0's | +7.9 ps | -23.7 ps | no |
+| Top hold at FF, at least release 1.0's | +2.8 ps | -4.5 ps | no |
+| Tile clock pins within 10 ps, SS and FF | 40.6 ps at SS | 12.4 ps at SS (297.5 to 309.9 ps), 10.1 ps at FF (191.2 to 201.3 ps), sign-off's parasitics | no |
+| Overflowing edges at global route | 75 | 0 | yes |
+| Setup at SS at global route, at least -10 ps | -15.0 ps | +0.2 ps | yes |
+| Hold at FF at global route, at least the ECO margin and the drift (13 ps) | -42.1 ps | -1.1 ps | no |
+| Hold cells after the detailed route, at most 100 | 2,158 | 106 | no |
+| Top's own routed cells, under 28,132 and about 26,370 | 28,132 | 26,004 | yes |
+| `clk` mean at SS, no later than 535.6 ps | 535.6 ps | 490.7 ps (the specification puts a tile's registers at 496 ps) | yes |
+| `clock_power_mw`, `power_mw`, throughput | 4.29, 179.26 | 4.54, 179.79 | reported |
+| `clock_power_mw`, `power_mw`, transit | 4.78, 199.66 | 4.99, 200.12 | reported |
+| Flat timing judged on every path, both modes, SS and FF | port paths printed only | judged, both modes at SS and FF; fails func setup at SS (-23.7 ps) and hold at FF in both modes (-4.0 ps, input to register), passes shift at SS | yes (judged); the misses are sign-off's |
 
 The route that closed release 1.0 is that of run 4 in `runs/top/closure_second.rst`: the express repeaters on
 their spans' M6 tracks, repeaters inside the end units' edges, the top's M6 straps in line with
@@ -80,8 +108,11 @@ These were found by runs or by reading, and stay open:
   since 4ac57a3 builds the trunk of the specification's section 10.6, with equal pin stages at
   every tile pin. Run 3 of `runs/top/trunk_rebuild.rst` routed its tile pins within 5.7 ps at SS
   and 4.4 ps at FF and its clk mean at 484.5 ps at SS, but aclk came out 81 ps after the clk mean
-  at SS, and paths from clk into aclk missed hold at FF by 40.4 ps. The aclk copy now keeps the
-  trunk's spacing rule, which no run has tried yet.
+  at SS, and paths from clk into aclk missed hold at FF by 40.4 ps. With the spacing rule on the
+  aclk copy too, the first release run of 1.1 put aclk 21.3 ps after clk at SS, but its tile pins
+  spread 12.4 ps at SS and 10.1 ps at FF after the route, and the tiles' lead over the top's mean
+  at FF fell from the 7.2 ps set after the tree to -2.9 to +7.2 ps, which costs the ports into
+  tiles 0, 2 and 3 their hold (`runs/release_1_1.rst`, section 3).
 - The top's chains by region still have 28 hops longer than one tile pitch (the longest
   172.8 um) in the release run, and three scan inputs missed setup into their first flop by up to 54 ps at global route in the
   scan record's run. The shift constraints name chain 35 as the aclk chain, which holds only
@@ -89,9 +120,22 @@ These were found by runs or by reading, and stay open:
 - The resizer's hold repair still stops on RSZ-0064 at global route. Since 4ac57a3 the global
   route pads hold itself before the detailed route (`flow/top/hold_pads.tcl`): run 3 put in 186
   pads, and its ECO stage 64 more, against release 1.0's 2,158 ECO pads. Endpoints with less than
-  60 ps of setup are not padded; in run 4, 387 endpoints under the port margin stayed so.
+  60 ps of setup are not padded; in run 6, 391 endpoints stayed under the port margin of 13 ps,
+  382 of them ports into the tiles with 20 to 60 ps of setup. The ECO stage pads such an endpoint
+  further up its hold path where a pin there has the setup, which mends paths from clk into aclk
+  but not ports straight into a tile pin. The first release run of 1.1 put 106 pads in after the
+  detailed route, against the target of 100.
 - With a quarter of the slew limit in hand at global route, run 3's route had no slew violation,
-  where release 1.0's left 103 pins on the end units' queue selects over the limit.
+  where release 1.0's left 103 pins on the end units' queue selects over the limit. Those selects
+  were still buffered for slew only: in the first release run of 1.1 a BUFx10 drove 85 loads, and
+  the path through it into `link_out_flit` went from +0.2 ps at global route to -23.7 ps routed.
+  Since the commit after that run the flow's constraints limit fanout to 32; trial run 7 of
+  `runs/top/trunk_rebuild.rst` then read +3.2 ps of setup after its route. No release run has
+  used the limit yet.
+- The flow chooses the ports' reference register with both corners loaded, sign-off at each
+  corner alone. The two stood 3.3 to 13.0 ps apart at FF in the runs of release 1.1, and their
+  distance at SS moved setup on the link inputs by about 4.7 ps in run 6. Hold pads take the
+  distance at FF into their margin; setup repair does not.
 - The resizer's setup repair leaves the paths from `quadrant_id`, which are held to two `clk`
   periods by a `set_max_delay` without a clock, at -15 to -34 ps at global route.
 - The ECO stage of release 1.0 routed every signal net again (39 minutes), since its extraction
@@ -101,7 +145,7 @@ These were found by runs or by reading, and stay open:
   was killed for memory beside another route. In run 3 it stopped on DRT-1231 (a pin of an
   untouched net with no access point) with the guides cleared and with them kept, and routed
   every net again. The stage now gives that pin's net its route again, up to five times, before
-  it falls back to every net; this has not been run. Upsizing every gate on failing setup paths
+  it falls back to every net; DRT-1231 has not come up since, so this has not been seen to work. Upsizing every gate on failing setup paths
   made setup worse, so the stage repairs only slew and hold (`runs/top/eco_stage.rst`).
 - The top's power grid puts a pair of M7 straps on each tile's centre line, because the sign-off's
   drop analysis draws a tile's whole current at the middle of each of its M6 supply pins. The
@@ -125,8 +169,9 @@ These were found by runs or by reading, and stay open:
   paths that the top's sign-off passes with up to 34 ps more slack. The tile's timing views hold
   the tile's own paths at nominal delay, since `write_timing_model` sets the derates aside.
   `flow/tile/abstract.tcl` now adds the 5% derates of the tile's paths to each input's setup and
-  hold figure; no top has been signed off on those views yet, and release 1.0 stands signed off
-  by the `signoff` command only, with this own check listed in `signoff/pending`.
+  hold figure. On the first release run of 1.1, built on those views, flat timing and sign-off
+  agree: both read the same setup miss, and flat hold from the inputs reads 0.5 ps better than
+  sign-off's. Release 1.0 stands signed off by the `signoff` command only.
 - The interface specification bounds an error bit's setting to 24 `clk` cycles, so the cycle in
   which an event meets a write of 1 to `ERROR` cannot be seen at the ports, and the bench sweeps
   every `aclk` edge instead.
