@@ -23,16 +23,24 @@ unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
+# The routed top was extracted in a session of its own (eco_extract.tcl).
+# The parasitics are read before the constraints, as sign-off reads them:
+# the SDC chooses the ports' reference register from the clock arrivals
+# when it is sourced, and sourced first it chose from arrivals without the
+# wires' parasitics. In the first release run of 1.1 the register that this
+# stage used stood 13.0 ps from the one nearest the mean at FF, against 3.3
+# to 4.0 ps in the global routes of the trunk record's runs 4 and 6, whose
+# register was chosen on estimated wires; that the order caused the
+# difference is read from the script, not measured.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+
 # The port delays are measured again from the routed trees, as sign-off
 # measures them.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-
-# The routed top was extracted in a session of its own (eco_extract.tcl).
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
 
 proc report_state {title} {
   puts "$title"

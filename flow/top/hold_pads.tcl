@@ -8,11 +8,36 @@
 # top pads its own hold misses. The missing loads of one net that lie close
 # together share one delay cell at the middle of their pins, so that a link
 # input bit can take one cell in front of its skid entries, not six. A cell
-# goes in only where the endpoint keeps 60 ps of setup at SS for the cell's
-# own delay.
+# goes in only where the endpoint keeps its delay at SS and 18 ps more of
+# setup, and the endpoint gets the largest cell that it has setup for:
+# HB2xp67 from 60 ps, HB1xp67 from 49 ps and BUFx2 from 41 ps. In the first
+# release run of 1.1 the ports into the tiles kept 20 to 60 ps of setup at
+# SS, too little for the HB2xp67 alone, and one of them, inj_valid into
+# tile 3, missed hold by 4.5 ps at FF in sign-off. The cells' delays at a
+# 20 ps input slew and a 1.44 fF load, from the kit's LVT Liberty, SS / FF:
+# HB2xp67 41.7 / 23.7 ps, HB1xp67 30.5 / 16.7 ps, BUFx2 23.4 / 13.9 ps.
 
 source /opt/signoff/sdc.tcl
 set ::pad_master [[ord::get_db] findMaster HB2xp67_ASAP7_75t_L]
+set ::pad_grades [list 60 $::pad_master \
+                       49 [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L] \
+                       41 [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]]
+foreach {setup master} $::pad_grades {
+  if {$master eq "NULL"} {
+    utl::error FLW 996 "a hold pad cell of the $setup ps grade is not in the libraries"
+  }
+}
+
+# The pad cell for an endpoint with this setup slack at SS in ps, or "" when
+# it has too little setup for any
+proc pad_grade {setup} {
+  foreach {wanted master} $::pad_grades {
+    if {$setup >= $wanted} {
+      return $master
+    }
+  }
+  return ""
+}
 
 # The reference register of a clock's ports: the one that the SDC chose in
 # this session, or else the one that the stage's written SDC names.
@@ -71,9 +96,12 @@ proc port_margin {margin} {
 # A delay cell in front of some loads of a net, at the middle of their pins.
 # Placed at the middle of a tile whose pin it fed, a cell was legalized into
 # the margin and drove the wire back to the pin with 433 ps of slew.
-proc insert_pad {net loads name} {
+proc insert_pad {net loads name {master ""}} {
   set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block $::pad_master $name]
+  if {$master eq ""} {
+    set master $::pad_master
+  }
+  set cell [odb::dbInst_create $block $master $name]
   set xs {}
   set ys {}
   foreach load $loads {
@@ -123,27 +151,34 @@ proc pad_round {prefix margin port_margin} {
     }
   }
   set by_net {}
+  set graded {}
   foreach pin $misses {
-    if {[get_property $pin slack_max] >= 60} {
+    set master [pad_grade [get_property $pin slack_max]]
+    if {$master ne ""} {
       set iterm [sta::sta_to_db_pin $pin]
       if {$iterm ne "NULL"} {
-        dict lappend by_net [$iterm getNet] $iterm
+        dict lappend by_net [list [$iterm getNet] $master] $iterm
+        dict incr graded [$master getName]
       }
     }
   }
   set added 0
   set loads 0
-  dict for {net iterms} $by_net {
+  dict for {key iterms} $by_net {
+    lassign $key net master
     if {[pin_spread $iterms] <= $::pad_reach} {
-      insert_pad $net $iterms ${prefix}_[incr ::pad_count]
+      insert_pad $net $iterms ${prefix}_[incr ::pad_count] $master
       incr added
     } else {
       foreach iterm $iterms {
-        insert_pad $net [list $iterm] ${prefix}_[incr ::pad_count]
+        insert_pad $net [list $iterm] ${prefix}_[incr ::pad_count] $master
         incr added
       }
     }
     incr loads [llength $iterms]
+  }
+  dict for {name count} $graded {
+    utl::info FLW 997 "$count endpoints take $name"
   }
   utl::info FLW 964 "[llength $misses] endpoints under their margin, $loads padded on $added nets"
   return $added
