@@ -928,9 +928,13 @@ BUFx4f and 328 ps of slew, which is how the spans missed in the runs before.
 The top's port paths have a minimum budget of 0, so the hold that the clock arrangement leaves
 on them is padded at global route, before the detailed route. The flow's global-route stage
 measures hold on the global routes with both corners loaded and pads every endpoint under its
-margin with an HB2xp67 delay cell, in up to four rounds, each routed again and measured anew. The
+margin with a delay cell, in up to four rounds, each routed again and measured anew. The
 missing loads of one net share one cell at their middle, so that a link input bit takes one cell
-in front of its six skid entries. A cell goes in only where its endpoint keeps 60 ps of setup at SS.
+in front of its six skid entries. A cell goes in only where its endpoint keeps the cell's delay at
+SS and 18 ps more of setup, and each endpoint gets the largest cell that it has the setup for: an
+HB2xp67 (41.7 ps at SS, 23.7 ps at FF, at a 20 ps input slew and 1.44 fF) from 60 ps of setup, an
+HB1xp67 (30.5 and 16.7 ps) from 49 ps and a BUFx2 (23.4 and 13.9 ps) from 41 ps. The ports into
+the tiles keep 20 to 60 ps of setup at SS, too little for an HB2xp67 alone.
 
 The margin is the ECO stage's 8 ps, the drift of hold from global route to sign-off that the
 record "Causes of the top's port hold misses" measures, and, on paths from ports, the distance at

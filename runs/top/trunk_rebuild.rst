@@ -341,3 +341,14 @@ minutes at 8 threads, and sign-off's ``slack`` group passed with setup +4.6 ps a
 +11.5 ps at FF. Its ``electrical`` group found no pin over a limit and failed only on the pending
 row of the old miss, which that run's checkout still held (the row must go once nothing fails
 under it).
+
+Run 7 (commit b2188c2) took the synthesis of the first release run of 1.1 with the flow's fanout
+limit of 32 (``constraints/top_flow.sdc``), in a build folder of its own on the release run's
+tile views. Its global route ended with setup +1.0 ps at SS, hold +3.0 ps at FF and no
+overflowing edge. It routed with no violation at 12 threads. Before its ECO stage the flow read
+setup +3.2 ps at SS, where the release run, without the limit, had -23.7 ps on the east end's
+queue selects, and hold +12.8 ps at SS and -4.8 ps at FF. The ECO stage then padded 205
+endpoints with 200 cells in its first round and left 24 under their margin, twice the release
+run's 106 pads. The run's stages after the ECO stage and its sign-off were not run before the
+machine that held its build folder was replaced; the figures above were read from its logs
+before then, and the folder is gone. The endpoints of the 200 pads were not classed.
