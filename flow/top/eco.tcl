@@ -157,21 +157,7 @@ source [file join [file dirname [info script]] hold_pads.tcl]
 # hold path, short of the endpoint, that keeps 60 ps of setup at SS and
 # belongs to no register or clock net.
 proc path_pad_round {prefix margin port_margin} {
-  set misses {}
-  foreach path [find_timing_paths -path_delay min -slack_max $port_margin \
-                  -group_path_count 5000 -endpoint_path_count 1] {
-    set wanted $margin
-    if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
-      set wanted $port_margin
-    }
-    if {[get_property $path slack] < $wanted} {
-      set names {}
-      foreach point [get_property $path points] {
-        lappend names [get_full_name [get_property $point pin]]
-      }
-      lappend misses $names
-    }
-  }
+  set misses [hold_misses $margin $port_margin points]
   set added 0
   set padded {}
   foreach names $misses {

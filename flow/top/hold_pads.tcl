@@ -136,9 +136,12 @@ proc pin_spread {iterms} {
                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# One round: every endpoint under its margin is padded. Returns the number
-# of cells put in.
-proc pad_round {prefix margin port_margin} {
+# The worst hold path of each endpoint under its margin: port_margin for
+# paths from ports, margin for the rest. With "endpoint" each is given as
+# its endpoint pin, with "points" as the names of its pins. Both are read
+# while the path is at hand, since a path found earlier does not outlive
+# later timing queries.
+proc hold_misses {margin port_margin what} {
   set misses {}
   foreach path [find_timing_paths -path_delay min -slack_max $port_margin \
                   -group_path_count 5000 -endpoint_path_count 1] {
@@ -147,9 +150,20 @@ proc pad_round {prefix margin port_margin} {
       set wanted $port_margin
     }
     if {[get_property $path slack] < $wanted} {
-      lappend misses [get_property $path endpoint]
+      if {$what eq "endpoint"} {
+        lappend misses [get_property $path endpoint]
+      } else {
+        lappend misses [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+      }
     }
   }
+  return $misses
+}
+
+# One round: every endpoint under its margin is padded. Returns the number
+# of cells put in.
+proc pad_round {prefix margin port_margin} {
+  set misses [hold_misses $margin $port_margin endpoint]
   set by_net {}
   set graded {}
   foreach pin $misses {
