@@ -237,3 +237,84 @@ order of the next run:
 - The flow's reference register for port budgets, chosen with both corners
   loaded, against sign-off's, chosen at each corner alone (3.3 to 13.0 ps
   apart at FF).
+
+9 The second release run
+------------------------
+
+The second run was made in a fresh clone of commit b08c111, in a folder with
+nothing beside the checkout, ``build/`` a link to an empty folder and HOME
+an empty folder, on a machine that had replaced the one of the first run.
+It began with ``make -j2 tile-abstract top-synth``; the commits that section
+8 calls for were pulled into the clone before the top's floorplan started,
+and ``make -j2 signoff SIGNOFF_FLAGS=--record`` then ran from commit 7fd873e
+(the tile's and the top's synthesis taken as built, their inputs' content
+unchanged). Between b08c111 and 7fd873e only ``flow/top/hold_pads.tcl``,
+``flow/top/eco.tcl``, ``signoff/pending`` (emptied), the specification and
+the records changed, so every stage of the top ran on 7fd873e's inputs.
+
+Changes against the first run:
+
+- hold pads graded by the endpoint's setup at SS: HB2xp67 from 60 ps,
+  HB1xp67 from 49 ps, BUFx2 from 41 ps (specification, section 10.8);
+- the ECO stage reads the extracted parasitics before the SDC, so that the
+  ports' reference register is chosen from the routed clock arrivals, as
+  sign-off chooses it;
+- the flow's fanout limit of 32 (commit b2188c2), which the first run's
+  clone did not have.
+
+The wanted tile lead at FF stays 8 ps. A pin stage moves the lead by about
+13 ps at FF, and the flow takes the count nearest the wanted lead, so a
+wanted lead of 12 ps would have given the same count as 8 ps (7.2 ps after
+the tree; 20.2 ps with one stage less).
+
+This machine ran the flow's stages slower than the first run's: the tile's
+detailed route took 107 minutes at 8 threads, against 41.
+
+============================== ============ =========== ======================================
+Part                           Start        End         Threads
+============================== ============ =========== ======================================
+tile, synthesis to views       09:43        12:06       8 (detailed route 107 minutes)
+tile sign-off                  12:06        12:21       the tool's own
+top, floorplan to the tree     12:07        12:27       4
+top global route               12:27        12:42       12
+top detailed route             12:42        13:53       12 (0 violations)
+top ECO stage                  13:54        15:02       12 (0 violations)
+============================== ============ =========== ======================================
+
+Beside it ran, at low priority, a CI run of commit 15e3188 (exit 0) and,
+for two minutes, a test of the graded pads on this run's tile at global
+route in a folder of its own.
+
+The tile's sign-off gave the same verdict and figures as in the first run,
+to the last digit: ``SIGNOFF PASS tile: 26 passed``, setup +4.6 ps at SS,
+hold +11.5 ps at FF, 21,202 cells.
+
+The top, as the flow read it (both corners loaded):
+
+====================================== ================= =================
+Figure                                 First run         Second run
+====================================== ================= =================
+tile lead at FF after the tree         7.2 ps            7.2 ps
+``clk`` mean after the tree, SS        not recorded      552.5 ps
+tile pins after the tree, SS, FF       not recorded      3.7, 3.1 ps
+setup at SS at global route            +0.2 ps           +1.0 ps
+hold at global route                   -1.1 ps           +6.4 ps
+overflowing edges                      0                 0
+hold pads at global route (rounds)     not recorded      236 (218, 15, 3)
+endpoints left under their margin      80                20
+setup at SS before the ECO stage       -23.7 ps          +10.3 ps
+hold at FF before the ECO stage        not recorded      -3.8 ps
+reference register from the nearest    13.0 ps           0.0 ps
+at FF, ECO stage
+hold pads after the detailed route     106               155
+setup at SS after the ECO stage        -23.7 ps          +4.4 ps
+hold at FF after the ECO stage         not recorded      +6.3 ps
+====================================== ================= =================
+
+At global route the 562 padded endpoints of the first round took 453
+HB2xp67, 72 HB1xp67 and 37 BUFx2 by their setup, on 218 nets. The fanout
+limit took the east end's queue selects from -23.7 ps before the ECO stage
+to a run whose worst setup path at SS kept +10.3 ps. The ECO stage padded
+161 endpoints with 155 cells (143 HB2xp67, 7 HB1xp67 and 10 BUFx2 by
+endpoint), against the target of 100, and left one endpoint under its
+margin with no pad further up its path.

@@ -18,6 +18,10 @@ Its first release run, `make -j2 signoff` on a fresh clone (`runs/release_1_1.rs
 00085db), gave SIGNOFF PASS for the tile and SIGNOFF FAIL for the top on `slack` alone: setup
 -23.7 ps at SS on the east end's queue selects into `link_out_flit`, and hold -4.5 ps at FF on
 `inj_valid` into tile 3. Every other group of the top passed, clock slew and levels among them.
+A second release run, with graded hold pads, the fanout limit and the ECO stage's reference
+register read from the routed clock, is recorded in section 9 of the same record as far as it has
+gone: the tile passed sign-off again, and the top's flow read setup +4.4 ps at SS and hold +6.3 ps
+at FF after its ECO stage, with 155 hold pads after the detailed route.
 
 ![Routed top: eight tiles in a row, the express channel on M6 across them](runs/top/routed.png)
 
