@@ -57,6 +57,8 @@ top trunk 5           top    global route     +1.2                -11.5    0
 top trunk 6           top    sign-off, part   -4.2      -7.2      -1.2     0        0
 tile release 1.1 r1   tile   sign-off         +4.6      0         +11.5    0        0      3,939 um2
 top release 1.1 r1    top    sign-off         -23.7     -104.0    -4.5     0        0      4,822 um2
+tile release 1.1 r2   tile   sign-off         +4.6      0         +11.5    0        0      3,939 um2
+top release 1.1 r2    top    sign-off         +4.8      0         +6.1     0        0      4,883 um2
 ===================== ====== ================ ========= ========= ======== ======== ====== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
@@ -89,7 +91,8 @@ failed on two pins 2% over the slew limit. ``trunk 5`` and ``trunk 6`` are runs 
 record, from run 4's placement; ``trunk 6`` was routed and judged by sign-off's ``slack`` and
 ``clocks`` groups alone. ``release 1.1 r1`` is the first release run of release 1.1, ``make -j2
 signoff`` on a fresh clone (``runs/release_1_1.rst``); its figures are sign-off's, and the tile's
-equal those of the tile routed again with the slew margin of 45% in the trunk record. Overflow is the global router's count of overflowing
+equal those of the tile routed again with the slew margin of 45% in the trunk record.
+``release 1.1 r2`` is the second release run, in section 9 of the same record. Overflow is the global router's count of overflowing
 edges. The top's first two placements used a
 stand-in abstract of the tile, so their figures are
 estimates. Records are in ``runs/tile/`` and ``runs/top/``, and the project's own checks are

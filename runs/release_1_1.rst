@@ -318,3 +318,46 @@ to a run whose worst setup path at SS kept +10.3 ps. The ECO stage padded
 161 endpoints with 155 cells (143 HB2xp67, 7 HB1xp67 and 10 BUFx2 by
 endpoint), against the target of 100, and left one endpoint under its
 margin with no pad further up its path.
+
+The top's sign-off in the throughput window, which began when the final
+stage had written the views::
+
+    SIGNOFF PASS top-throughput: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+    pass setup/func/SS: 0.004817 ns (at least 0), flt_credit[3] to g_tile[3].u_tile/flt_credit
+    pass hold/func/FF: 0.006097 ns (at least 0), inj_valid[13] to g_tile[6].u_tile/inj_valid[1]
+    pass hold/func/SS: 0.01368 ns (at least 0), west_in_flit[30] to u_west_end/u_skid/g_entry[2].data[30]$_DFF_P_/D
+
+Both worst paths are ports into the tiles. Figures of the second run's top,
+from the same report, against the first run's (section 4):
+
+=================================== ================== ==================
+Figure                              first run          second run
+=================================== ================== ==================
+setup at SS                         -23.7 ps           +4.8 ps
+setup at TT / FF                    +116.4 / +169.3 ps +105.9 / +157.9 ps
+hold at FF                          -4.5 ps            +6.1 ps
+hold at SS / TT                     +19.5 / +5.3 ps    +13.7 / +13.2 ps
+shift setup at SS                   +438.3 ps          +449.8 ps
+clock skew                          75.2 ps            81.1 ps
+port registers from the mean        30.4 ps            20.6 ps
+clock slew (TT)                     26.4 ps            46.0 ps
+``clk`` mean at SS / TT / FF        490.7 / 375.7 /    489.3 / 374.0 /
+                                    311.1 ps           309.1 ps
+``aclk`` mean at SS / TT / FF       512.0 / 398.0 /    520.2 / 405.9 /
+                                    332.1 ps           339.7 ps
+placed cells                        26,004             26,711
+cell area                           4,822.1 um2        4,883.1 um2
+utilization (routed)                75.7%              75.7%
+wire                                536.1 mm           546.3 mm (282.5 on M6)
+router violations, DRC              0, 0               0, 0
+``clock_power_mw``                  4.54               4.63
+``power_mw``                        179.79             179.80
+IR, worst rail                      1.489%             1.490%
+=================================== ================== ==================
+
+The top has 707 cells more than in the first run. The run added the
+fanout limit's buffers and more hold pads after the detailed route (155
+against 106); the cells were not counted by kind. Its setup at SS, +4.8 ps, is
+3.1 ps short of release 1.0's +7.9 ps; hold at FF, +6.1 ps, is 3.3 ps over
+release 1.0's +2.8 ps.
