@@ -361,3 +361,40 @@ fanout limit's buffers and more hold pads after the detailed route (155
 against 106); the cells were not counted by kind. Its setup at SS, +4.8 ps, is
 3.1 ps short of release 1.0's +7.9 ps; hold at FF, +6.1 ps, is 3.3 ps over
 release 1.0's +2.8 ps.
+
+The tile's transit window passed (``SIGNOFF PASS tile: 27 passed``, with
+``record`` passing). The top's transit window did not end: its sign-off
+process was killed by the kernel for memory at 16:17, after its ``slack``
+(30 of 30 items), ``clocks`` and 20 other groups had passed, when the two
+``signoff run --release`` runs of the top were started beside it and the
+machine's 47 GB ran out. ``make signoff`` therefore ended in failure on
+that target, and the project's IR sum, which reads the top's transit
+report, could not read it. The top's transit window is judged instead by
+its ``--release`` run, below.
+
+``make check-own`` ran at the end of ``make signoff``. What it had printed
+when this record was written::
+
+    RESET XCHECK PASS: no control output unknown from cycle 16 to 64
+    SLVT SHARE PASS: 22.28% of 196327 cells, each level under 28%
+    SCAN SHIFT PASS: 4 chains, 800 bits compared
+    SCAN SHIFT PASS: 36 chains, 7200 bits compared
+    LEVEL FIGURES PASS: tile slow / tile fast / top slow / top fast
+    EXPRESS CHECK PASS: 2080 spans on M6 in the band, slew within 320.0 ps
+    IR SUM FAIL: cannot read build/signoff/top-transit/report.json
+    FLAT TIMING FAIL: func at slow: setup input to register -6.0 ps, setup every path -6.0 ps
+
+Flat timing at func SS read register to register +42.4 ps, input to
+register -6.0 ps, register to output +113.6 ps, and hold +13.7 ps, with the
+``clk`` reference at the top's own mean of 489.3 ps. Sign-off passes the
+ports into the tiles with +4.8 ps on the tile's views (``flt_credit[3]``
+into tile 3), so flat timing reads a port path into a tile 10.8 ps worse
+than sign-off does. The log gives no path, and the cause was not looked
+for in this session; ``signoff/pending`` lists it. The other three flat
+runs had not ended.
+
+``signoff run --release`` for the top in both windows was started at 16:17
+and had not ended when this record was written; the tile's ``--release``
+run of this build was started and stopped for memory. The IR report, the
+hand-off manifest, the integration notes' clock arrivals and
+``runs/signoff.csv`` stay release 1.0's.

@@ -19,9 +19,13 @@ Its first release run, `make -j2 signoff` on a fresh clone (`runs/release_1_1.rs
 -23.7 ps at SS on the east end's queue selects into `link_out_flit`, and hold -4.5 ps at FF on
 `inj_valid` into tile 3. Every other group of the top passed, clock slew and levels among them.
 A second release run, with graded hold pads, the fanout limit and the ECO stage's reference
-register read from the routed clock, is recorded in section 9 of the same record as far as it has
-gone: the tile passed sign-off again, and the top's flow read setup +4.4 ps at SS and hold +6.3 ps
-at FF after its ECO stage, with 155 hold pads after the detailed route.
+register read from the routed clock (section 9 of the same record, build of 7fd873e), gave SIGNOFF
+PASS for the tile in both windows and for the top in the throughput window (28 passed; setup
++4.8 ps at SS, hold +6.1 ps at FF). The top's transit window was not judged: its sign-off was
+killed for memory when the top's `--release` runs were started beside it. The project's flat
+timing fails on that build by 6.0 ps of setup at SS from an input into a tile, a path that
+sign-off passes, and 155 hold pads went in after the detailed route, against the target of 100.
+Release 1.1 is therefore not released.
 
 ![Routed top: eight tiles in a row, the express channel on M6 across them](runs/top/routed.png)
 
@@ -76,25 +80,27 @@ miss.
 
 ### Release 1.1 targets
 
-The targets of release 1.1 against release 1.0, from the first release run of 1.1 (build of
-00085db, `runs/release_1_1.rst`), throughput window unless named.
+The targets of release 1.1 against release 1.0, from the two release runs of 1.1
+(`runs/release_1_1.rst`: run 1 the build of 00085db, run 2 that of 7fd873e), throughput window
+unless named. Figures are sign-off's unless marked as the flow's.
 
-| Target | Release 1.0 | Release 1.1, run 1 | Met? |
-|---|---|---|---|
-| SIGNOFF PASS, tile | pass | pass (26 passed) | yes |
-| SIGNOFF PASS, top, throughput and transit | pass | fail on `slack` in both windows (27 passed each) | no |
-| Top setup at SS, at least release 1.0's | +7.9 ps | -23.7 ps | no |
-| Top hold at FF, at least release 1.0's | +2.8 ps | -4.5 ps | no |
-| Tile clock pins within 10 ps, SS and FF | 40.6 ps at SS | 12.4 ps at SS (297.5 to 309.9 ps), 10.1 ps at FF (191.2 to 201.3 ps), sign-off's parasitics | no |
-| Overflowing edges at global route | 75 | 0 | yes |
-| Setup at SS at global route, at least -10 ps | -15.0 ps | +0.2 ps | yes |
-| Hold at FF at global route, at least the ECO margin and the drift (13 ps) | -42.1 ps | -1.1 ps | no |
-| Hold cells after the detailed route, at most 100 | 2,158 | 106 | no |
-| Top's own routed cells, under 28,132 and about 26,370 | 28,132 | 26,004 | yes |
-| `clk` mean at SS, no later than 535.6 ps | 535.6 ps | 490.7 ps (the specification puts a tile's registers at 496 ps) | yes |
-| `clock_power_mw`, `power_mw`, throughput | 4.29, 179.26 | 4.54, 179.79 | reported |
-| `clock_power_mw`, `power_mw`, transit | 4.78, 199.66 | 4.99, 200.12 | reported |
-| Flat timing judged on every path, both modes, SS and FF | port paths printed only | judged, both modes at SS and FF; fails func setup at SS (-23.7 ps) and hold at FF in both modes (-4.0 ps, input to register), passes shift at SS | yes (judged); the misses are sign-off's |
+| Target | Release 1.0 | Release 1.1, run 1 | Release 1.1, run 2 | Met in run 2? |
+|---|---|---|---|---|
+| SIGNOFF PASS, tile | pass | pass (26 passed) | pass (26 passed) | yes |
+| SIGNOFF PASS, top, throughput | pass | fail on `slack` (27 passed) | pass (28 passed) | yes |
+| SIGNOFF PASS, top, transit | pass | fail on `slack` (27 passed) | not judged: the run was killed for memory after `slack` and 21 other groups had passed; its `--release` run had not ended when this was written | not judged |
+| Top setup at SS, at least release 1.0's | +7.9 ps | -23.7 ps | +4.8 ps | no |
+| Top hold at FF, at least release 1.0's | +2.8 ps | -4.5 ps | +6.1 ps | yes |
+| Tile clock pins within 10 ps, SS and FF | 40.6 ps at SS | 12.4 ps at SS, 10.1 ps at FF | not measured after the route; 3.7 ps at SS and 3.1 ps at FF after the tree (flow) | not judged |
+| Overflowing edges at global route | 75 | 0 | 0 | yes |
+| Setup at SS at global route, at least -10 ps (flow) | -15.0 ps | +0.2 ps | +1.0 ps | yes |
+| Hold at global route, at least the ECO margin and the drift, 13 ps (flow) | -42.1 ps | -1.1 ps | +6.4 ps | no |
+| Hold cells after the detailed route, at most 100 | 2,158 | 106 | 155 | no |
+| Top's own routed cells, under 28,132 and about 26,370 | 28,132 | 26,004 | 26,711 | under 28,132; 1.3% over 26,370 |
+| `clk` mean at SS, no later than 535.6 ps | 535.6 ps | 490.7 ps | 489.3 ps (the specification puts a tile's registers at 496 ps) | yes |
+| `clock_power_mw`, `power_mw`, throughput | 4.29, 179.26 | 4.54, 179.79 | 4.63, 179.80 | reported |
+| `clock_power_mw`, `power_mw`, transit | 4.78, 199.66 | 4.99, 200.12 | not read (the run was killed) | not reported |
+| Flat timing judged on every path, both modes, SS and FF | port paths printed only | judged; fails as sign-off did | func at SS fails: setup -6.0 ps from an input into a tile register, where sign-off reads +4.8 ps on the tile's views; the other modes and corners had not ended when this was written | judged at func SS; fails |
 
 The route that closed release 1.0 is that of run 4 in `runs/top/closure_second.rst`: the express repeaters on
 their spans' M6 tracks, repeaters inside the end units' edges, the top's M6 straps in line with
