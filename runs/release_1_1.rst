@@ -390,8 +390,9 @@ register -6.0 ps, register to output +113.6 ps, and hold +13.7 ps, with the
 ports into the tiles with +4.8 ps on the tile's views (``flt_credit[3]``
 into tile 3), so flat timing reads a port path into a tile 10.8 ps worse
 than sign-off does. The log gives no path, and the cause was not looked
-for in this session; ``signoff/pending`` lists it. The other three flat
-runs had not ended.
+for in this session; ``signoff/pending`` lists it. Flat timing at func FF
+then printed ``FLAT TIMING PASS: func at fast``; the two shift runs had not
+ended when this record was written.
 
 ``signoff run --release`` for the top in both windows was started at 16:17
 and had not ended when this record was written; the tile's ``--release``

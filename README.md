@@ -100,7 +100,7 @@ unless named. Figures are sign-off's unless marked as the flow's.
 | `clk` mean at SS, no later than 535.6 ps | 535.6 ps | 490.7 ps | 489.3 ps (the specification puts a tile's registers at 496 ps) | yes |
 | `clock_power_mw`, `power_mw`, throughput | 4.29, 179.26 | 4.54, 179.79 | 4.63, 179.80 | reported |
 | `clock_power_mw`, `power_mw`, transit | 4.78, 199.66 | 4.99, 200.12 | not read (the run was killed) | not reported |
-| Flat timing judged on every path, both modes, SS and FF | port paths printed only | judged; fails as sign-off did | func at SS fails: setup -6.0 ps from an input into a tile register, where sign-off reads +4.8 ps on the tile's views; the other modes and corners had not ended when this was written | judged at func SS; fails |
+| Flat timing judged on every path, both modes, SS and FF | port paths printed only | judged; fails as sign-off did | func at SS fails: setup -6.0 ps from an input into a tile register, where sign-off reads +4.8 ps on the tile's views; func at FF passes; shift had not ended when this was written | judged at func SS and FF; fails at SS |
 
 The route that closed release 1.0 is that of run 4 in `runs/top/closure_second.rst`: the express repeaters on
 their spans' M6 tracks, repeaters inside the end units' edges, the top's M6 straps in line with
