@@ -31,9 +31,9 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 CI_OUT := build/ci
 
-# The four parts are independent, so CI runs them side by side.
+# The five parts are independent, so CI runs them side by side.
 .PHONY: ci ci-top-function ci-tile-function ci-tile ci-top
-ci: ci-top-function ci-tile-function ci-tile ci-top
+ci: ci-top-function ci-tile-function ci-tile ci-top check-view-tables
 
 ci-top-function:
 	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function

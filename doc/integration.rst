@@ -208,7 +208,9 @@ serve the flat timing of the top, and the top's views serve the chip.
    * - LEF
      - abstract with pins, supply pins and routing obstructions
    * - Liberty
-     - timing model at SS, TT and FF, each written in a session with only its corner loaded
+     - timing model at SS, TT and FF, each written in a session with only its corner loaded; the
+       tile's setup, hold and clock-to-output figures are tables over the slew at its clock pin
+       (10 to 80 ps) and at its other inputs (5 to 200 ps), the top's are figures at ideal slews
    * - netlist
      - the gate-level Verilog that sign-off judged, with the scan chains stitched
    * - SPEF

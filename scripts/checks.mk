@@ -242,3 +242,16 @@ hold-causes:
 	  $(CHECK_OPENROAD) scripts/hold_causes.tcl > $(CAUSE_LOG) 2>&1 || true
 	grep '^HOLD CAUSES' $(CAUSE_LOG) || tail -5 $(CAUSE_LOG)
 	grep -q '^HOLD CAUSES PASS' $(CAUSE_LOG)
+
+# ----------------------------------------------------------------------------
+# Tile view tables over slew
+# ----------------------------------------------------------------------------
+# flow/tile/view_tables.tcl on a two-buffer block: the merged view must read
+# back the setup of the model at the same slews, and a grid holding another
+# block's model must stop the merge.
+.PHONY: check-view-tables
+check-view-tables:
+	mkdir -p $(CHECK_OUT)/view-tables
+	CASE_ROOT=$(CURDIR) CASE_OUT=$(CURDIR)/$(CHECK_OUT)/view-tables \
+	  sta -no_splash -exit tests/cases/view_tables/merge.tcl | tee $(CHECK_OUT)/view-tables/merge.log
+	grep -q '^VIEW TABLES PASS' $(CHECK_OUT)/view-tables/merge.log

@@ -48,39 +48,36 @@ report_clock_latency -digits 1
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
-write_timing_model -library_name xbar_tile_$view -cell_name xbar_tile $views/xbar_tile_$view.lib
-
-# write_timing_model sets the derates aside, so each input's setup and hold
-# figure holds the tile's own clock and data paths at their nominal delay.
-# Flat timing of release 1.0 read the ports into the tiles up to 34 ps worse
-# than the top's sign-off did on these views. Each figure therefore gets
-# the 5% late and early derates of the tile's paths behind it: with the
-# figure v, the latest clock insertion C and the register's own setup or
-# hold time left out, setup becomes 1.05 v + 0.1 C and hold 0.95 v + 0.1 C.
-set handle [open $views/xbar_tile_$view.lib]
-set text [read $handle]
-close $handle
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text \
-      -> insertion]} {
-  utl::error FLW 942 "no max_clock_tree_path in the $view view"
-}
-set output {}
-set kind ""
-set derated 0
-foreach line [split $text \n] {
-  if {[regexp {timing_type : (\w+);} $line -> type]} {
-    set kind [expr {$type in {setup_rising hold_rising} ? $type : ""}]
-  } elseif {$kind ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]} {
-    set factor [expr {$kind eq "setup_rising" ? 1.05 : 0.95}]
-    set line [format "%s%.5f%s" $head [expr {$factor * $value + 0.1 * $insertion}] $tail]
-    incr derated
+# The top drives the tile's pins through its own wires and clock trunk, with
+# slower edges than the ideal ones that write_timing_model would otherwise
+# assume, and its figures are scalars at those slews. In release 1.1 run 2
+# flat timing read setup -6.0 ps at SS on an input into a tile register,
+# where the top's sign-off on views written at ideal slews read the port
+# paths into the tiles at +4.8 ps. One model is written for each pair of a
+# clock slew at the clk pin and a data slew at the other inputs, and
+# view_tables merges them into one view whose setup, hold and
+# clock-to-output figures are tables over those slews, with the tile's own
+# derates put back into each setup and hold figure.
+source [file join [file dirname [info script]] view_tables.tcl]
+set clock_slews {10 40 80}
+set data_slews  {5 40 100 200}
+set models {}
+foreach clock_slew $clock_slews {
+  set row {}
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew [all_inputs -no_clocks]
+    set_input_transition $clock_slew [get_ports clk]
+    set model $::env(RESULTS_DIR)/xbar_tile_${view}_c${clock_slew}_d${data_slew}.lib
+    write_timing_model -library_name xbar_tile_$view -cell_name xbar_tile $model
+    lappend row $model
   }
-  lappend output $line
+  lappend models $row
 }
-set handle [open $views/xbar_tile_$view.lib w]
-puts -nonewline $handle [join $output \n]
-close $handle
-utl::info FLW 943 [format "%s view: %d setup and hold figures derated, insertion %.1f ps" $view $derated $insertion]
+if {[catch {view_tables::merge $models $clock_slews $data_slews $views/xbar_tile_$view.lib} tally]} {
+  utl::error FLW 942 $tally
+}
+utl::info FLW 943 [format "%s view: tables over clock slews {%s} and data slews {%s} ps: %s" \
+  $view $clock_slews $data_slews $tally]
 
 # ----------------------------------------------------------------------------
 # Physical view
