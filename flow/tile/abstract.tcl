@@ -61,18 +61,8 @@ report_clock_latency -digits 1
 source [file join [file dirname [info script]] view_tables.tcl]
 set clock_slews {10 40 80}
 set data_slews  {5 40 100 200}
-set models {}
-foreach clock_slew $clock_slews {
-  set row {}
-  foreach data_slew $data_slews {
-    set_input_transition $data_slew [all_inputs -no_clocks]
-    set_input_transition $clock_slew [get_ports clk]
-    set model $::env(RESULTS_DIR)/xbar_tile_${view}_c${clock_slew}_d${data_slew}.lib
-    write_timing_model -library_name xbar_tile_$view -cell_name xbar_tile $model
-    lappend row $model
-  }
-  lappend models $row
-}
+set models [view_tables::write_models $clock_slews $data_slews xbar_tile_$view xbar_tile \
+  $::env(RESULTS_DIR)/xbar_tile_$view]
 if {[catch {view_tables::merge $models $clock_slews $data_slews $views/xbar_tile_$view.lib} tally]} {
   utl::error FLW 942 $tally
 }

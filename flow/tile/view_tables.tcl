@@ -62,6 +62,25 @@ proc view_tables::quote {numbers} {
   return "\"[join [lmap number $numbers {format %.5f $number}] {, }]\""
 }
 
+# Writes one model of the loaded design for each pair of a clock slew at the
+# port clk and a data slew at every other input, named PREFIX_cC_dD.lib, and
+# returns them in the order that merge takes.
+proc view_tables::write_models {clock_slews data_slews library cell prefix} {
+  set models {}
+  foreach clock_slew $clock_slews {
+    set row {}
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew [all_inputs -no_clocks]
+      set_input_transition $clock_slew [get_ports clk]
+      set model ${prefix}_c${clock_slew}_d${data_slew}.lib
+      write_timing_model -library_name $library -cell_name $cell $model
+      lappend row $model
+    }
+    lappend models $row
+  }
+  return $models
+}
+
 proc view_tables::merge {models clock_slews data_slews target} {
   variable checks_late
   variable checks_early

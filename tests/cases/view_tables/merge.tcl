@@ -26,18 +26,7 @@ set_propagated_clock [all_clocks]
 
 set clock_slews {10 40 80}
 set data_slews  {5 40 100 200}
-set models {}
-foreach clock_slew $clock_slews {
-  set row {}
-  foreach data_slew $data_slews {
-    set_input_transition $data_slew [all_inputs -no_clocks]
-    set_input_transition $clock_slew [get_ports clk]
-    set model $out/model_c${clock_slew}_d${data_slew}.lib
-    write_timing_model -library_name slew_pair -cell_name slew_pair $model
-    lappend row $model
-  }
-  lappend models $row
-}
+set models [view_tables::write_models $clock_slews $data_slews slew_pair slew_pair $out/model]
 if {[catch {view_tables::merge $models $clock_slews $data_slews $out/slew_pair.lib} tally]} {
   fail "good merge stopped: $tally"
 }
