@@ -612,10 +612,10 @@ clock-to-output at each output, are tables over the slew at the tile's clock pin
 slews, with the tile's 5% derates put back. Release 1.1 run 2, on views written at ideal slews,
 read the port paths into the tiles at +4.8 ps of setup at SS in the top's sign-off, while flat
 timing read an input into a tile register at -6.0 ps (record "Release 1.1", section 9). On
-the tile of release 1.1 run 3, in the SS view written after its clock tree with placement
-parasitics, ``flt_credit`` (falling) reads 10.0 ps more setup at a data slew of 40 ps than at
-5 ps, and 6.9 ps less at a clock slew of 40 ps than at 10 ps, so a view at ideal slews misses
-part of what a slow input edge costs inside the tile.
+the routed tile of release 1.1 run 3, its SS view reads 10.4 ps more setup on a falling
+``flt_credit`` at a data slew of 40 ps than at 5 ps, and 6.6 ps less at a clock slew of 40 ps
+than at 10 ps, so a view at ideal slews misses part of what a slow input edge costs inside the
+tile.
 
 10 Floorplan
 ============
