@@ -187,12 +187,57 @@ proc path_pad_round {prefix margin port_margin} {
   return $added
 }
 
+# The grades choose a pad by its endpoint's setup before the pad, for the
+# pad's delay at a small load. In front of a tile pin the pad drives the
+# pin's 4 to 5 fF, and its slow output edge raises the tile's setup figure,
+# which its view gives as a table over the data slew. In release 1.1 run 3
+# an HB2xp67 of this stage in front of tile 1's cpl_tag[7] took 71.9 ps
+# with a 78 ps edge, and the port path missed setup by 4.8 ps at SS in
+# sign-off; in the sign-off's timer on the same database, the pad read
+# -1.1 ps on unrouted wires, and an HB1xp67 there +18.3 ps unrouted,
+# +14.5 ps routed, with 31.1 ps of hold at FF. So each pad of a round is
+# timed with the pad in, on its unrouted wires, and steps down the grades
+# until its path keeps 10 ps of setup, 3.8 ps more than the route took
+# from that pad; an endpoint that a weaker pad leaves under its hold margin
+# is padded again in the next round.
+set ::pad_steps {HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set ::pad_setup_keep 10.0
+proc step_down_pads {first last} {
+  set block [ord::get_db_block]
+  set stepped 0
+  set short {}
+  for {set index $first} {$index <= $last} {incr index} {
+    foreach prefix {hold_pad hold_path_pad} {
+      set inst [$block findInst ${prefix}_$index]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set step [lsearch -exact $::pad_steps [[$inst getMaster] getName]]
+      while {[get_property [get_pins ${prefix}_$index/Y] slack_max] < $::pad_setup_keep
+             && $step >= 0 && $step < [llength $::pad_steps] - 1} {
+        incr step
+        $inst swapMaster [[ord::get_db] findMaster [lindex $::pad_steps $step]]
+        incr stepped
+      }
+      set slack [get_property [get_pins ${prefix}_$index/Y] slack_max]
+      if {$slack < $::pad_setup_keep} {
+        lappend short [format "%s_%d (%.1f ps)" $prefix $index $slack]
+      }
+    }
+  }
+  utl::info FLW 998 "pads $first to $last: $stepped steps down, [llength $short] keep less than $::pad_setup_keep ps of setup at SS: [join $short {, }]"
+}
+
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set port_margin [port_margin $hold_margin]
 for {set round 0} {$round < 4} {incr round} {
+  set first [expr {$::pad_count + 1}]
   set added [pad_round hold_pad $hold_margin $port_margin]
   if {$added == 0} {
     set added [path_pad_round hold_path_pad $hold_margin $port_margin]
+  }
+  if {$added > 0} {
+    step_down_pads $first $::pad_count
   }
   utl::info FLW 991 "ECO hold round $round: $added delay cells"
   if {$added == 0} {
