@@ -951,7 +951,13 @@ The margin is the ECO stage's 8 ps, the drift of hold from global route to sign-
 record "Causes of the top's port hold misses" measures, and, on paths from ports, the distance at
 FF between the reference register that the SDC chose with both corners loaded and the register
 nearest the mean at FF alone, which sign-off chooses. The ECO stage pads the misses left after
-the detailed route in the same way, on the extracted routes.
+the detailed route in the same way, on the extracted routes, and then times each of its pads with
+the pad in, on the pad's unrouted wires: a pad whose path keeps less than 10 ps of setup at SS
+steps down from HB2xp67 to HB1xp67 to BUFx2 until it keeps it. The grades read the pad's delay at
+1.44 fF, while in front of a tile pin a pad drives 4 to 5 fF, and its slower edge raises the setup
+figure that the tile's view gives over the data slew: in release 1.1 run 3 an HB2xp67 in front of
+tile 1's ``cpl_tag[7]`` took 71.9 ps with a 78 ps edge, and the port path missed setup by 4.8 ps
+at SS in sign-off (record "Release 1.1", section 10).
 
 The global route's last setup repair gives ``aclk``'s paths 15 ps more clock uncertainty than the
 SDC does. The register block's read path, from ``s_axi_araddr`` through the address decode into
