@@ -132,59 +132,65 @@ routed database of the release run (section 7).
 Every port budget counts from the mean clock arrival at the block's registers, as the
 specification gives it (section 9.2): an input's data may arrive at its pin up to the budget
 after the mean arrival, and an output's leaves its pin no earlier than that mean. The mean
-arrivals that sign-off read in the release run (release 1.0, commit 77f73d9) are these.
+arrivals that sign-off read in the release run of release 1.1 (the build of daaa08b) are these,
+with release 1.0's beside them.
 
-.. list-table:: Mean clock arrival at the block's registers, sign-off of release 1.0 (commit 77f73d9)
+.. list-table:: Mean clock arrival at the block's registers, sign-off of release 1.1 (build of daaa08b) and of release 1.0 (77f73d9)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 12 12 12 12 12 12
 
    * - Figure
-     - SS
-     - TT
-     - FF
+     - SS, 1.1
+     - TT, 1.1
+     - FF, 1.1
+     - SS, 1.0
+     - TT, 1.0
+     - FF, 1.0
    * - ``clk``
+     - 489.4 ps
+     - 374.5 ps
+     - 310.0 ps
      - 535.6 ps
      - 411.6 ps
      - 341.5 ps
    * - ``aclk``
+     - 516.9 ps
+     - 402.3 ps
+     - 336.0 ps
      - 573.4 ps
      - 444.8 ps
      - 370.6 ps
 
-In the same run the port registers lie within 21.0 ps of the mean, and the clock skew is 52.0 ps.
-The spread over the registers and the arrival at the tile pins were measured on the route of run
-4 of the record "Express channel routed clean" (commit 480587e) before its ECO stage, whose
-placement, trees and routes the release run repeats; the ECO stage routes every net again, clock
-nets included, and its database was not measured this way.
+In the release 1.1 run the port registers lie within 28.3 ps of the mean, and the clock skew is
+73.3 ps (release 1.0: 21.0 and 52.0 ps). The arrivals at the tile pins were measured by ``make
+hold-causes`` at SS and at FF on the sign-off run's database and extracted parasitics, each
+corner in a session of its own; TT was not measured this way.
 
-.. list-table:: Clock arrival, routed top of run 4 (commit 480587e), before the ECO stage
+.. list-table:: Clock arrival, routed top of release 1.1 (build of daaa08b), ``make hold-causes``
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 20 20
 
    * - Figure
      - SS
-     - TT
      - FF
    * - ``clk``, mean of 6,179 top registers
-     - 537.0 ps
-     - 413.1 ps
-     - 343.1 ps
-   * - ``clk``, earliest and latest register
-     - 512.8 to 566.8 ps
-     - 390.9 to 435.2 ps
-     - 319.6 to 363.0 ps
+     - 489.4 ps
+     - 310.0 ps
    * - ``aclk``, mean of 533 registers
-     - 570.2 ps
-     - 442.0 ps
-     - 367.9 ps
+     - 516.9 ps
+     - 336.0 ps
    * - ``clk`` at the eight tile clock pins
-     - 362.9 to 403.5 ps
-     - 276.6 to 310.0 ps
-     - 227.4 to 256.6 ps
+     - 298.5 to 303.5 ps
+     - 191.9 to 195.6 ps
+   * - tiles' registers (pin plus the view's insertion delay) against the ``clk`` mean
+     - 2.1 to 7.0 ps earlier
+     - 3.3 ps earlier to 0.4 ps later
 
-Each figure of the second table is the latency from the block's clock pin, midway between early
-and late, from a session with that corner's Liberty and the extracted parasitics alone. A tile's
-registers see its clock pin's arrival plus the tile's own insertion delay, about 184 ps at SS.
+Each figure is the latency from the block's clock pin, midway between early and late. A tile's
+registers see its clock pin's arrival plus the tile's own insertion delay, 183.9 ps at SS and
+114.8 ps at FF in the tile's views of release 1.1. Release 1.0's tile pins lay at 362.9 to
+403.5 ps at SS and 227.4 to 256.6 ps at FF (run 4 of the record "Express channel routed clean",
+before its ECO stage).
 
 The chip's clock tree must deliver ``clk`` and ``aclk`` to the block's pins with their rising
 edges aligned, since the block times the two clocks as synchronous.

@@ -59,6 +59,8 @@ tile release 1.1 r1   tile   sign-off         +4.6      0         +11.5    0    
 top release 1.1 r1    top    sign-off         -23.7     -104.0    -4.5     0        0      4,822 um2
 tile release 1.1 r2   tile   sign-off         +4.6      0         +11.5    0        0      3,939 um2
 top release 1.1 r2    top    sign-off         +4.8      0         +6.1     0        0      4,883 um2
+tile release 1.1 r3   tile   sign-off         +4.6      0         +11.5    0        0      3,939 um2
+top release 1.1 r3    top    sign-off         +11.0     0         +7.9     0        0      4,886 um2
 ===================== ====== ================ ========= ========= ======== ======== ====== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
@@ -92,7 +94,8 @@ record, from run 4's placement; ``trunk 6`` was routed and judged by sign-off's 
 ``clocks`` groups alone. ``release 1.1 r1`` is the first release run of release 1.1, ``make -j2
 signoff`` on a fresh clone (``runs/release_1_1.rst``); its figures are sign-off's, and the tile's
 equal those of the tile routed again with the slew margin of 45% in the trunk record.
-``release 1.1 r2`` is the second release run, in section 9 of the same record. Overflow is the global router's count of overflowing
+``release 1.1 r2`` is the second release run, in section 9 of the same record. ``release 1.1 r3``
+is the third release run, in section 10, the build of daaa08b on which release 1.1 was signed off. Overflow is the global router's count of overflowing
 edges. The top's first two placements used a
 stand-in abstract of the tile, so their figures are
 estimates. Records are in ``runs/tile/`` and ``runs/top/``, and the project's own checks are

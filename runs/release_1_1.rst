@@ -1,11 +1,13 @@
 Release 1.1
 ===========
 
-Release 1.1 is not released. This record gives its first release run, the
-command ``make -j2 signoff SIGNOFF_FLAGS=--record`` on a fresh clone, with
-its verdicts, figures and times, what it missed against the targets of the
-release, and what was not run. Release 1.0 (commit 77f73d9) stays the
-released design.
+This record gives the three release runs of release 1.1, each the command
+``make -j2 signoff SIGNOFF_FLAGS=--record`` on a fresh clone, with their
+verdicts, figures and times, what each missed against the targets of the
+release, and what was not run. The first two (sections 1 to 9) failed or
+were not judged whole; the third (section 10), the build of commit daaa08b,
+passed sign-off at both levels in both power windows and is the release.
+Release 1.0 (commit 77f73d9) stays buildable from its own commit.
 
 1 The run
 ---------
@@ -399,3 +401,250 @@ and had not ended when this record was written; the tile's ``--release``
 run of this build was started and stopped for memory. The IR report, the
 hand-off manifest, the integration notes' clock arrivals and
 ``runs/signoff.csv`` stay release 1.0's.
+
+10 The third release run
+------------------------
+
+A third run, begun at 17:33 on 2026-12-22 in a fresh clone of 5056195 and
+moved to e8d280a at the tile's final stage, ended with its machine before
+the top was routed; nothing of it is counted here. The third run below was
+made on the machine that replaced it, in a fresh clone of commit 1f09a16,
+in a folder with nothing beside the checkout, ``build/`` a link to an empty
+folder and HOME an empty folder, by ``make -j2 signoff
+SIGNOFF_FLAGS=--record``.
+
+Changes against the second run:
+
+- the tile's views give setup, hold and clock-to-output as tables over the
+  slew at the tile's clock pin and at its data pins (specification,
+  section 9.3), in place of figures at ideal slews, which read the port
+  paths into the tiles 10.8 ps better than flat timing in the second run;
+  the top's flow and sign-off both read them;
+- nothing else in the flow or the design.
+
+The top failed sign-off once, on ``slack`` alone::
+
+    SIGNOFF FAIL top-throughput (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    fail setup/func/SS: -0.00478 ns (at least 0), cpl_tag[15] to g_tile[1].u_tile/cpl_tag[7]; 1 of 17958 endpoints miss, by 0.00478 ns in all
+
+The path runs from the port through its input buffer and one HB2xp67 that
+the ECO stage had put in for hold, into tile 1's pin. The pad drove the
+pin's 4.2 fF and 1.2 fF of wire in 71.9 ps with a 78 ps edge, where the
+grades count 41.7 ps at 1.44 fF, and the tile's view reads 94.8 ps of setup
+at that edge. In the sign-off's timer on the same database, with the pad's
+master replaced:
+
+============== ================ ================= ==================
+Pad            setup at SS      setup at SS,      hold at FF, routed
+               routed           unrouted wires
+============== ================ ================= ==================
+HB2xp67 (L)    -4.8 ps          -1.1 ps           +37.4 ps
+HB1xp67 (L)    +14.5 ps         +18.3 ps          +31.1 ps
+BUFx2 (L)      +44.7 ps         +47.0 ps          +17.1 ps
+============== ================ ================= ==================
+
+"Unrouted wires" is the same timer with the pad's two nets connected again,
+which drops their parasitics, as the ECO stage times its pads before it
+routes them. The ECO stage now times each of its pads with the pad in and
+steps it down the grades until its path keeps 10 ps of setup at SS (commit
+daaa08b, specification section 10.8). The clone was moved to daaa08b, and
+``make -j2 signoff SIGNOFF_FLAGS=--record`` started again at 21:33; by the
+stages' content keys only the ECO stage and the stages after it ran again.
+Between 1f09a16 and daaa08b only ``flow/top/eco.tcl`` changed, so the build
+is that of daaa08b by its content keys, and every figure below is from it.
+
+Times are the machine's clock on 2026-12-22, read from the stages' logs.
+
+============================== ============ =========== ======================================
+Part                           Start        End         Threads
+============================== ============ =========== ======================================
+tile, synthesis to views       19:19        20:08       8 (detailed route 35 minutes)
+tile sign-off                  20:08        20:22       the tool's own
+top, synthesis to the tree     19:19        20:17       4
+top global route               20:17        20:22       12
+top detailed route             20:22        20:45       12 (0 violations)
+top ECO stage, first           20:45        21:06       12 (0 violations)
+top sign-off, first            21:10        21:29       the tool's own; failed as above
+top ECO stage, again           21:33        22:01       12 (0 violations)
+top final stage and views      22:01        22:05       4
+top sign-off, throughput       22:05        22:26       the tool's own
+============================== ============ =========== ======================================
+
+A CI run of 1f09a16 (exit 0) ran beside the tile's stages.
+
+The tile's sign-off gave the same verdict and figures as in the first and
+second runs, to the last digit: ``SIGNOFF PASS tile: 26 passed``, setup
++4.6 ps at SS, hold +11.5 ps at FF, 21,202 cells. Its SS view reads 10.4 ps
+more setup on a falling ``flt_credit`` at a data slew of 40 ps than at 5 ps,
+and 6.6 ps less at a clock slew of 40 ps than at 10 ps.
+
+The top, as the flow read it (both corners loaded):
+
+====================================== ================= ================= =================
+Figure                                 First run         Second run        Third run
+====================================== ================= ================= =================
+tile lead at FF after the tree         7.2 ps            7.2 ps            5.3 ps
+``clk`` mean after the tree, SS        not recorded      552.5 ps          552.9 ps
+tile pins after the tree, SS, FF       not recorded      3.7, 3.1 ps       3.6, 3.1 ps
+setup at SS at global route            +0.2 ps           +1.0 ps           +0.1 ps
+hold at global route                   -1.1 ps           +6.4 ps           +3.8 ps
+overflowing edges                      0                 0                 0
+hold pads at global route (rounds)     not recorded      236 (218, 15, 3)  248 (234, 14, 0)
+endpoints left under their margin      80                20                23
+setup at SS before the ECO stage       -23.7 ps          +10.3 ps          +12.4 ps
+hold at FF before the ECO stage        not recorded      -3.8 ps           -6.5 ps
+reference register from the nearest    13.0 ps           0.0 ps            0.1 ps
+at FF, ECO stage
+hold pads after the detailed route     106               155               90 (88, 2)
+pads stepped down for setup            none              none              5
+setup at SS after the ECO stage        -23.7 ps          +4.4 ps           +9.8 ps
+hold at FF after the ECO stage         not recorded      +6.3 ps           +8.0 ps
+====================================== ================= ================= =================
+
+The first ECO stage of this run also put in 90 pads, and read -6.0 ps of
+setup at SS after its route. The tile lead at FF after the tree fell from
+7.2 to 5.3 ps with the pin stage count nearest the wanted lead of 8 ps; the
+tile's insertion delay in this run's views is 183.9 ps at SS and 114.8 ps
+at FF, and the cause of the 1.9 ps was not looked for.
+
+The top's sign-off in the throughput window::
+
+    SIGNOFF PASS top-throughput: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Figures of the third run's top, from its report, against the second run's
+(section 9):
+
+=================================== ================== ==================
+Figure                              second run         third run
+=================================== ================== ==================
+setup at SS                         +4.8 ps            +11.0 ps
+setup at TT / FF                    +105.9 / +157.9 ps +109.9 / +160.9 ps
+hold at FF                          +6.1 ps            +7.9 ps
+hold at SS / TT                     +13.7 / +13.2 ps   +21.4 / +15.5 ps
+shift setup at SS                   +449.8 ps          +386.3 ps
+clock skew                          81.1 ps            73.3 ps
+port registers from the mean        20.6 ps            28.3 ps
+clock slew (TT)                     46.0 ps            26.6 ps
+``clk`` mean at SS / TT / FF        489.3 / 374.0 /    489.4 / 374.5 /
+                                    309.1 ps           310.0 ps
+``aclk`` mean at SS / TT / FF       520.2 / 405.9 /    516.9 / 402.3 /
+                                    339.7 ps           336.0 ps
+placed cells                        26,711             26,692
+cell area                           4,883.1 um2        4,886.2 um2
+utilization (routed)                75.7%              75.7%
+wire                                546.3 mm           546.0 mm (280.6 on M6)
+router violations, DRC              0, 0               0, 0
+``clock_power_mw``                  4.63               4.62
+``power_mw``                        179.80             179.79
+IR, worst rail                      1.490%             1.489%
+=================================== ================== ==================
+
+The clock arrivals at the tile pins and the tiles' lead over the top's
+register mean, from ``make hold-causes`` at SS and at FF on the sign-off
+run's database and parasitics (the lead counts the tile's insertion delay
+from its view, 183.9 ps at SS and 114.8 ps at FF):
+
+============ ====================== ==================== =================
+Corner       ``clk`` at tile pins   spread               tile lead
+============ ====================== ==================== =================
+SS           298.5 to 303.5 ps      5.0 ps               +2.1 to +7.0 ps
+FF           191.9 to 195.6 ps      3.7 ps               -0.4 to +3.3 ps
+============ ====================== ==================== =================
+
+The worst port path into a tile keeps +11.0 ps of setup at SS
+(``cpl_tag[16]`` into tile 2) and +7.9 ps of hold at FF (``inj_flit[1193]``
+into tile 4); three ports into the tiles keep less than 8 ps of hold at FF.
+
+Both transit windows ran whole in the same command::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS top-transit: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+In the transit window the tile read 20.10 mW (``clock_power_mw`` 4.06) and
+0.454% of drop, and the top 200.18 mW (``clock_power_mw`` 5.10) and
+1.541%, against release 1.0's 199.66 mW, 4.78 mW and 1.533%. In the
+throughput window the top read 179.79 mW (``clock_power_mw`` 4.62) against
+release 1.0's 179.26 and 4.29 mW.
+
+``make check-own`` ran at the end of the same command, and every check
+printed PASS::
+
+    RESET XCHECK PASS: no control output unknown from cycle 16 to 64
+    SLVT SHARE PASS: 22.29% of 196308 cells, each level under 28%
+    LEVEL FIGURES PASS: tile slow / tile fast / top slow / top fast
+    SCAN SHIFT PASS: 4 chains, 800 bits compared
+    SCAN SHIFT PASS: 36 chains, 7200 bits compared
+    IR SUM PASS: every rail within 3.0% at 1.25 times, tile and top summed
+    EXPRESS CHECK PASS: 2080 spans on M6 in the band, slew within 320.0 ps
+    FLAT TIMING PASS: func at slow
+    FLAT TIMING PASS: func at fast
+    FLAT TIMING PASS: shift at slow
+    FLAT TIMING PASS: shift at fast
+
+The placed top's floorplan check passed all its items (``check_floorplan:
+all passed``); its longest scan hop is 176.47 um, with 27 hops over one
+tile pitch and none over 1.5 pitches.
+
+Flat timing, both levels' netlists with each tile copy's parasitics, port
+paths counted from the mean of the top's own registers (489.4 ps at SS,
+310.0 ps at FF for ``clk``):
+
+===== ====== =============== =============== ============= ==============
+Mode  Corner Setup, reg-reg  Setup, any path Hold, reg-reg Hold, any path
+===== ====== =============== =============== ============= ==============
+func  SS     +31.9 ps        +12.4 ps        +24.3 ps      +21.4 ps
+func  FF     +293.9 ps       +168.4 ps       +4.8 ps       +4.8 ps
+shift SS     +8,991.7 ps     +382.9 ps       +24.3 ps      +21.4 ps
+shift FF     +9,424.5 ps     +802.1 ps       +4.8 ps       +4.8 ps
+===== ====== =============== =============== ============= ==============
+
+Flat setup from the inputs at SS reads +12.4 ps, and sign-off's worst port
+path into a tile +11.0 ps: on the tile's views with tables over slew, flat
+timing and sign-off agree within 1.4 ps, where the second run's views at
+ideal slews put them 10.8 ps apart. Flat hold from the inputs at FF reads
++8.0 ps, sign-off's +7.9 ps. Flat register-to-register hold at FF, +4.8 ps,
+is tile 7's output register ``u_switch/g_output[2].flit[28]`` into the east
+end's queue entry ``g_entry[4].data[28]``. ``make hold-causes`` at FF reads
+the same path on the tile's view at +19.6 ps, so flat timing reads a tile's
+output into a top register 14.8 ps worse than the top's sign-off does. The
+view's setup and hold figures carry the tile's derates (specification,
+section 9.3), its clock-to-output figures do not; how much of the 14.8 ps
+that accounts for was not measured. Both pass; the README lists it as a
+weakness.
+
+``signoff run --release`` was run in the clone for each level and window,
+each with its own output folder, after ``make -j2 signoff`` had ended (the
+tile's two beside the top's transit window and the project's checks, the
+top's two one after the other, with nothing beside them). A top
+``--release`` run that a script started too early, beside the top's
+transit window, was stopped after about five minutes for memory, before it
+had judged anything; the later run emptied its folder::
+
+    SIGNOFF PASS tile: 27 passed (throughput window)
+    SIGNOFF PASS tile: 27 passed (transit window)
+    SIGNOFF PASS top-throughput: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS top-transit: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``make ir-report`` and ``make handoff`` then ran on the same build
+(``BUILD_COMMIT=daaa08b``): ``runs/ir_report.rst`` and
+``runs/handoff_manifest.txt`` are this build's. The summed drop at 1.25
+times power-virus power is 2.493% on VDD and 2.232% on VSS (estimate),
+within the 3%. ``runs/signoff.csv`` is the figures that the run's
+``--record`` wrote in the clone.
+
+``make hold-causes`` ran at SS and FF on the top's sign-off database, for
+the clock arrivals above. ``make model`` (the ordering protocol models) was
+not run. No other command was run on this build.
+
+Against the targets of release 1.1, the third run meets every one but two:
+
+- hold at global route, +3.8 ps against 13 ps (the flow's figure; +6.4 ps
+  in the second run, -1.1 ps in the first): the global route's pads need
+  41 ps of setup at SS, and the ports into the tiles keep 20 to 60 ps, so
+  23 endpoints stayed under their margin for the ECO stage;
+- the top's own routed cells, 26,692, under release 1.0's 28,132 but 1.2%
+  over the 26,370 that the cause record set (26,004 in the first run, whose
+  top failed on the path that the fanout limit of 32 then mended).
+
+Both stay listed after three release runs, with the best figure, and
+release 1.1 goes on with what improved.

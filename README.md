@@ -7,49 +7,46 @@ row of eight instances of one hardened switch tile with an AXI4-Lite register bl
 engine, two link ends and an express channel at the ends. It is built in ASAP7 with
 OpenROAD-flow-scripts at 1.2 GHz (833 ps at SS, 0.63 V, 100 C).
 
-Release 1.0 is commit 77f73d9. Both levels are signed off: the `signoff` command gives SIGNOFF
-PASS for the tile and for the top in the throughput and the transit power window, and the
-project's own checks passed in the release run (`runs/release_1_0.rst`). The flat timing check
-has since been made to judge port paths too, and fails on that build by up to 14 ps (see the
-weaknesses).
+Release 1.1 is declared at the commit that adds this paragraph; its design and flow inputs
+equal those of commit daaa08b, on which its release run was made. Its release run, `make -j2
+signoff SIGNOFF_FLAGS=--record` on a fresh clone with an empty build folder (`runs/release_1_1.rst`,
+section 10, the third release run), gave SIGNOFF PASS for the tile in both power windows and for
+the top in the throughput window (28 passed; setup +11.0 ps at SS, hold +7.9 ps at FF) and in the
+transit window (28 passed), and `signoff run --release` passed for each level and window on that
+build. The top's clk trunk is rebuilt, its tile clock pins lie within 5.0 ps at SS and 3.7 ps at
+FF, and 90 hold pads went in after the detailed route, against release 1.0's 2,158. Two targets of
+the release stay missed after three release runs: hold at global route (+6.4 ps at best, target 13
+ps) and the top's cell figure (26,692 routed, under release 1.0's 28,132 but 1.2% over the 26,370
+that the cause record set); the target table below gives each figure.
 
-Release 1.1, the top's clock trunk rebuilt and its hold padded before the route, is not released.
-Its first release run, `make -j2 signoff` on a fresh clone (`runs/release_1_1.rst`, build of
-00085db), gave SIGNOFF PASS for the tile and SIGNOFF FAIL for the top on `slack` alone: setup
--23.7 ps at SS on the east end's queue selects into `link_out_flit`, and hold -4.5 ps at FF on
-`inj_valid` into tile 3. Every other group of the top passed, clock slew and levels among them.
-A second release run, with graded hold pads, the fanout limit and the ECO stage's reference
-register read from the routed clock (section 9 of the same record, build of 7fd873e), gave SIGNOFF
-PASS for the tile in both windows and for the top in the throughput window (28 passed; setup
-+4.8 ps at SS, hold +6.1 ps at FF). The top's transit window was not judged: its sign-off was
-killed for memory when the top's `--release` runs were started beside it. The project's flat
-timing fails on that build by 6.0 ps of setup at SS from an input into a tile, a path that
-sign-off passes, and 155 hold pads went in after the detailed route, against the target of 100.
-Release 1.1 is therefore not released.
+Release 1.0 is commit 77f73d9, signed off at both levels by the `signoff` command
+(`runs/release_1_0.rst`). The flat timing check, made since then to judge port paths too, fails on
+its build by up to 14 ps (see the weaknesses).
 
 ![Routed top: eight tiles in a row, the express channel on M6 across them](runs/top/routed.png)
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure of the release run,
-`make -j2 signoff` on an empty build of 77f73d9's inputs (`runs/release_1_0.rst`), unless the row
-names another run. Runs are listed in `runs/index.rst`.
+The table gives each target of the specification against the measured figure of the release run
+of release 1.1, `make -j2 signoff SIGNOFF_FLAGS=--record` on an empty build of daaa08b's inputs
+(`runs/release_1_1.rst`, section 10), unless the row names another run, with release 1.0's figure
+beside it. Runs are listed in `runs/index.rst`.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Tile setup at SS, with 5% OCV | 0 ps | +0.5 ps (sign-off, routed) | release 1.0, 77f73d9 |
-| Tile hold at FF | 0 ps | +10.6 ps (sign-off, routed) | release 1.0, 77f73d9 |
-| Top setup at SS | 0 ps | +7.9 ps (sign-off, routed) | release 1.0, 77f73d9 |
-| Top hold at FF | 0 ps | +2.8 ps (sign-off, routed; +14.2 ps at SS) | release 1.0, 77f73d9 |
-| Slew at SS | 0.32 ns | met at both levels (sign-off's electrical group) | release 1.0, 77f73d9 |
-| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | summed 2.432% VDD, 2.149% VSS at 1.25 x; top 1.533% (transit) and 1.481% (throughput) at 1 x; tile 0.413% | release 1.0, `make ir-report`, 77f73d9 |
-| SLVT share of cells | 28% | 22.23% of 195,780 cells, both levels routed | release 1.0, `make check-slvt`, 77f73d9 |
-| Through hop | 3 cycles | 2 | release 1.0, sign-off's bench group, 77f73d9 |
-| Core injection to tile output | 4 cycles | 4 | release 1.0, sign-off's bench group, 77f73d9 |
-| Tile flits per cycle | 3.99 | 4.00 | release 1.0, sign-off's bench group, 77f73d9 |
-| Tile cells (planned 27,000) | 54,000 | 20,956 routed, 17,107 synthesized | release 1.0, 77f73d9 |
-| Tile utilization | 52% | 51.5% at the floorplan, 58.2% routed | tile `scan_leaves` (floorplan), 873efdd; release 1.0 (routed), 77f73d9 |
-| Top cells of its own (planned 15,000) | 30,000 | 28,132 routed, with the ECO stage's 2,158 hold pads; 15,968 synthesized | release 1.0, 77f73d9 |
+| Target | Limit | Measured, release 1.1 | Release 1.0 (77f73d9) | Run, commit |
+|---|---|---|---|---|
+| Tile setup at SS, with 5% OCV | 0 ps | +4.6 ps (sign-off, routed) | +0.5 ps | release 1.1, daaa08b |
+| Tile hold at FF | 0 ps | +11.5 ps (sign-off, routed) | +10.6 ps | release 1.1, daaa08b |
+| Top setup at SS | 0 ps | +11.0 ps (sign-off, routed) | +7.9 ps | release 1.1, daaa08b |
+| Top hold at FF | 0 ps | +7.9 ps (sign-off, routed; +21.4 ps at SS) | +2.8 ps (+14.2 ps at SS) | release 1.1, daaa08b |
+| Slew at SS | 0.32 ns | met at both levels (sign-off's electrical group) | met | release 1.1, daaa08b |
+| Static IR per rail at 1.25 x power virus | 3% (tile 0.8%, top 1.6% at 1 x) | summed 2.493% VDD, 2.232% VSS at 1.25 x (estimate); top 1.541% (transit) and 1.489% (throughput) at 1 x; tile 0.454% | summed 2.432% VDD, 2.149% VSS at 1.25 x; top 1.533% and 1.481%; tile 0.413% | release 1.1, `make ir-report`, daaa08b |
+| SLVT share of cells | 28% | 22.29% of 196,308 cells, both levels routed | 22.23% of 195,780 | release 1.1, `make check-slvt`, daaa08b |
+| Through hop | 3 cycles | 2 | 2 | release 1.1, sign-off's bench group, daaa08b |
+| Core injection to tile output | 4 cycles | 4 | 4 | release 1.1, sign-off's bench group, daaa08b |
+| Tile flits per cycle | 3.99 | 4.00 | 4.00 | release 1.1, sign-off's bench group, daaa08b |
+| Tile cells (planned 27,000) | 54,000 | 21,202 routed, 17,107 synthesized | 20,956 routed, 17,107 synthesized | release 1.1, daaa08b |
+| Tile utilization | 52% | 51% at the floorplan (3,397 um2, the flow's floorplan report), 59.4% routed | 51.5% at the floorplan (tile `scan_leaves`, 873efdd), 58.2% routed | release 1.1, daaa08b |
+| Top cells of its own (planned 15,000) | 30,000 | 26,692 routed, with 248 hold pads at global route and 90 after the detailed route; 15,968 synthesized | 28,132 routed, with 2,158 ECO hold pads | release 1.1, daaa08b |
 
 ## Status
 
@@ -59,48 +56,61 @@ are 117.72 by 59.94 um for the tile and 1,149.768 by 72.9 um for the top. The to
 (`runs/top/clock_trunk.rst`). An RTL change after the freeze needs a reason from a report, a
 review finding or a failing test, named in its commit.
 
-Release 1.0 (commit 77f73d9) is signed off at both levels by the `signoff` command. The flat timing check, which since release 1.0 also judges port paths, fails on its build (see the weaknesses below), and `signoff/pending` lists it. `make -j2 signoff` rebuilt it from an
-empty build folder in 232 minutes, and `signoff run --release` passed for each level and window
-on that build. The release's hand-off views are listed in
-`runs/handoff_manifest.txt` (`make handoff`), and its power-virus IR report is
-`runs/ir_report.rst` (`make ir-report`). The release run was made in the working checkout of
-4d4dbc9 with the pending list emptied as 77f73d9 commits it, and its synthesis stages came from
-an earlier start of the same inputs; `runs/release_1_0.rst` says so and lists what was not run.
+Release 1.1 is signed off at both levels by the `signoff` command, in both power windows. Its
+release run began with `make -j2 signoff SIGNOFF_FLAGS=--record` on a fresh clone of 1f09a16 with
+an empty build folder and an empty HOME; the top's first sign-off failed on one port path into a
+tile (setup -4.8 ps at SS behind an ECO hold pad), the ECO stage was changed at its cause (commit
+daaa08b: each pad steps down its grades until its path keeps 10 ps of setup), the clone was moved
+to daaa08b and the same command ran again, rerunning by content only the top's ECO stage and the
+stages after it. `signoff run --release` then passed for each level and window on that build, and
+every own check passed. The release's hand-off views are listed in `runs/handoff_manifest.txt`
+(`make handoff`), its power-virus IR report is `runs/ir_report.rst` (`make ir-report`), and its
+sign-off figures are `runs/signoff.csv`. `runs/release_1_1.rst` gives all three release runs of
+1.1, with what was not run.
 
-Release 1.0 is rebuilt from its own commit: `git checkout 77f73d9 && make -j2 signoff`. The
-flow of the current commit is that of the release 1.1 work, not yet released: the top's clk trunk
-of the specification's section 10.6 with repeaters on the tree builder's long leaves, the clock
-pins under the middle channel, hold pads before the detailed route with a setup repair after
-them, the ECO stage's route of the changed nets and its pads further up a hold path, the tile's
-views with the derates of its own paths, and the tile's slice-side input budget of 465 ps with a
-slew margin of 45% at its global route. Its trial runs are recorded in
-`runs/top/trunk_rebuild.rst`, and its first release run in `runs/release_1_1.rst`: the tile passed
-sign-off, and the top failed on setup and hold only (first section). `signoff/pending` lists each
-miss.
+The flow of release 1.1 against release 1.0: the top's clk trunk of the specification's section
+10.6 with equal pin stages at every tile pin and repeaters on the tree builder's long leaves, the
+clock pins under the middle channel, hold pads graded by setup before the detailed route with a
+setup repair after them, the flow's fanout limit of 32, the ECO stage's extraction in a session of
+its own, its route of the changed nets only and its pads further up a hold path, the tile's views
+as tables over clock and data slew with the derates of its own paths, and the tile's slice-side
+input budget of 465 ps with a slew margin of 45% at its global route. Its trial runs are recorded
+in `runs/top/trunk_rebuild.rst`.
+
+Release 1.0 is rebuilt from its own commit: `git checkout 77f73d9 && make -j2 signoff`; release
+1.1 from the commit that declares it, with the same command.
 
 ### Release 1.1 targets
 
-The targets of release 1.1 against release 1.0, from the two release runs of 1.1
-(`runs/release_1_1.rst`: run 1 the build of 00085db, run 2 that of 7fd873e), throughput window
-unless named. Figures are sign-off's unless marked as the flow's.
+The targets of release 1.1 against release 1.0, from the three release runs of 1.1
+(`runs/release_1_1.rst`: run 1 the build of 00085db, run 2 that of 7fd873e, run 3 that of
+daaa08b, the release), throughput window unless named. Figures are sign-off's unless marked as the
+flow's. A target missed in all three runs stays missed, with its best figure.
 
-| Target | Release 1.0 | Release 1.1, run 1 | Release 1.1, run 2 | Met in run 2? |
-|---|---|---|---|---|
-| SIGNOFF PASS, tile | pass | pass (26 passed) | pass (26 passed) | yes |
-| SIGNOFF PASS, top, throughput | pass | fail on `slack` (27 passed) | pass (28 passed) | yes |
-| SIGNOFF PASS, top, transit | pass | fail on `slack` (27 passed) | not judged: the run was killed for memory after `slack` and 21 other groups had passed; its `--release` run had not ended when this was written | not judged |
-| Top setup at SS, at least release 1.0's | +7.9 ps | -23.7 ps | +4.8 ps | no |
-| Top hold at FF, at least release 1.0's | +2.8 ps | -4.5 ps | +6.1 ps | yes |
-| Tile clock pins within 10 ps, SS and FF | 40.6 ps at SS | 12.4 ps at SS, 10.1 ps at FF | not measured after the route; 3.7 ps at SS and 3.1 ps at FF after the tree (flow) | not judged |
-| Overflowing edges at global route | 75 | 0 | 0 | yes |
-| Setup at SS at global route, at least -10 ps (flow) | -15.0 ps | +0.2 ps | +1.0 ps | yes |
-| Hold at global route, at least the ECO margin and the drift, 13 ps (flow) | -42.1 ps | -1.1 ps | +6.4 ps | no |
-| Hold cells after the detailed route, at most 100 | 2,158 | 106 | 155 | no |
-| Top's own routed cells, under 28,132 and about 26,370 | 28,132 | 26,004 | 26,711 | under 28,132; 1.3% over 26,370 |
-| `clk` mean at SS, no later than 535.6 ps | 535.6 ps | 490.7 ps | 489.3 ps (the specification puts a tile's registers at 496 ps) | yes |
-| `clock_power_mw`, `power_mw`, throughput | 4.29, 179.26 | 4.54, 179.79 | 4.63, 179.80 | reported |
-| `clock_power_mw`, `power_mw`, transit | 4.78, 199.66 | 4.99, 200.12 | not read (the run was killed) | not reported |
-| Flat timing judged on every path, both modes, SS and FF | port paths printed only | judged; fails as sign-off did | func at SS fails: setup -6.0 ps from an input into a tile register, where sign-off reads +4.8 ps on the tile's views; func at FF passes; shift had not ended when this was written | judged at func SS and FF; fails at SS |
+| Target | Release 1.0 | Run 1 | Run 2 | Run 3 (release) | Met in run 3? |
+|---|---|---|---|---|---|
+| SIGNOFF PASS, tile | pass | pass (26 passed) | pass (26 passed) | pass (26 passed; 27 in the transit window) | yes |
+| SIGNOFF PASS, top, throughput | pass | fail on `slack` (27 passed) | pass (28 passed) | pass (28 passed) | yes |
+| SIGNOFF PASS, top, transit | pass | fail on `slack` (27 passed) | not judged: killed for memory | pass (28 passed) | yes |
+| Top setup at SS, at least release 1.0's | +7.9 ps | -23.7 ps | +4.8 ps | +11.0 ps | yes |
+| Top hold at FF, at least release 1.0's | +2.8 ps | -4.5 ps | +6.1 ps | +7.9 ps | yes |
+| Tile clock pins within 10 ps, SS and FF | 40.6 ps at SS | 12.4 ps at SS, 10.1 ps at FF | not measured after the route | 5.0 ps at SS, 3.7 ps at FF (`make hold-causes`) | yes |
+| Overflowing edges at global route | 75 | 0 | 0 | 0 | yes |
+| Setup at SS at global route, at least -10 ps (flow) | -15.0 ps | +0.2 ps | +1.0 ps | +0.1 ps | yes |
+| Hold at global route, at least the ECO margin and the drift, 13 ps (flow) | -42.1 ps | -1.1 ps | +6.4 ps | +3.8 ps | no; best +6.4 ps (run 2) |
+| Hold cells after the detailed route, at most 100 | 2,158 | 106 | 155 | 90 | yes |
+| Top's own routed cells, under 28,132 and about 26,370 | 28,132 | 26,004 | 26,711 | 26,692 | under 28,132; 1.2% over 26,370 |
+| `clk` mean at SS, no later than 535.6 ps | 535.6 ps | 490.7 ps | 489.3 ps | 489.4 ps (the specification puts a tile's registers at 496 ps) | yes |
+| `clock_power_mw`, `power_mw`, throughput | 4.29, 179.26 | 4.54, 179.79 | 4.63, 179.80 | 4.62, 179.79 | reported |
+| `clock_power_mw`, `power_mw`, transit | 4.78, 199.66 | 4.99, 200.12 | not read (the run was killed) | 5.10, 200.18 | reported |
+| Flat timing judged on every path, both modes, SS and FF | port paths printed only | judged; fails as sign-off did | func at SS fails by 6.0 ps of setup from an input into a tile | judged; passes in both modes at SS and FF (setup +12.4 ps at SS, hold +4.8 ps at FF, every path) | yes |
+
+Hold at global route is limited by the ports into the tiles: they keep 20 to 60 ps of setup at SS,
+too little for the global route's pads, and the flow's global route left 23 endpoints under their
+margin in run 3, which the ECO stage padded after the detailed route. The cell figure is held
+up by the buffers of the fanout limit of 32, which run 2 brought in, and by the hold pads, 248 at
+global route and 90 after the detailed route in run 3; run 2 had 707 cells more than run 1, whose
+top failed on the fanout path, and its cells were not counted by kind.
 
 The route that closed release 1.0 is that of run 4 in `runs/top/closure_second.rst`: the express repeaters on
 their spans' M6 tracks, repeaters inside the end units' edges, the top's M6 straps in line with
@@ -112,40 +122,41 @@ global and detailed route pass for pass.
 
 These were found by runs or by reading, and stay open:
 
-- Release 1.0's clk trunk evened out its register groups, tile pins and aclk with chains of BUFx2
-  measured at SS only: its tile pins spread over 40.6 ps at SS, and its mean arrival was
-  535.6 ps for clk and 573.4 ps for aclk at sign-off (`runs/top/clock_groups.rst`). The flow
-  since 4ac57a3 builds the trunk of the specification's section 10.6, with equal pin stages at
-  every tile pin. Run 3 of `runs/top/trunk_rebuild.rst` routed its tile pins within 5.7 ps at SS
-  and 4.4 ps at FF and its clk mean at 484.5 ps at SS, but aclk came out 81 ps after the clk mean
-  at SS, and paths from clk into aclk missed hold at FF by 40.4 ps. With the spacing rule on the
-  aclk copy too, the first release run of 1.1 put aclk 21.3 ps after clk at SS, but its tile pins
-  spread 12.4 ps at SS and 10.1 ps at FF after the route, and the tiles' lead over the top's mean
-  at FF fell from the 7.2 ps set after the tree to -2.9 to +7.2 ps, which costs the ports into
-  tiles 0, 2 and 3 their hold (`runs/release_1_1.rst`, section 3).
-- The top's chains by region still have 28 hops longer than one tile pitch (the longest
-  172.8 um) in the release run, and three scan inputs missed setup into their first flop by up to 54 ps at global route in the
+- The tiles' lead over the top's register mean, which the flow sets after the tree by a whole pin
+  stage (about 13 ps at FF), came out at -0.4 to +3.3 ps at FF and +2.1 to +7.0 ps at SS in
+  release 1.1 (`make hold-causes` on the sign-off database), against a wanted 8 ps at FF; three
+  ports into the tiles keep less than 8 ps of hold at FF (+7.9 ps at worst). The lead after the
+  tree fell from 7.2 ps in the second release run to 5.3 ps in the third with the same stage
+  count, a change whose cause was not looked for. `aclk` sits 27.5 ps after the `clk` mean at SS
+  (516.9 against 489.4 ps).
+- The top's chains by region still have 27 hops longer than one tile pitch (the longest
+  176.5 um) in release 1.1, and three scan inputs missed setup into their first flop by up to 54 ps at global route in the
   scan record's run. The shift constraints name chain 35 as the aclk chain, which holds only
   because the stitch gives the smaller clock the last chain (`runs/top/scan_hops.rst`).
-- The resizer's hold repair still stops on RSZ-0064 at global route. Since 4ac57a3 the global
-  route pads hold itself before the detailed route (`flow/top/hold_pads.tcl`): run 3 put in 186
-  pads, and its ECO stage 64 more, against release 1.0's 2,158 ECO pads. Endpoints with less than
-  60 ps of setup are not padded; in run 6, 391 endpoints stayed under the port margin of 13 ps,
-  382 of them ports into the tiles with 20 to 60 ps of setup. The ECO stage pads such an endpoint
-  further up its hold path where a pin there has the setup, which mends paths from clk into aclk
-  but not ports straight into a tile pin. The first release run of 1.1 put 106 pads in after the
-  detailed route, against the target of 100.
+- The resizer's hold repair still stops on RSZ-0064 at global route. The global route pads hold
+  itself before the detailed route (`flow/top/hold_pads.tcl`), graded by setup, and endpoints with
+  less than 41 ps of setup at SS take no pad there: in release 1.1 the global route put in 248 pads
+  and left 23 endpoints under their margin, most of them ports into the tiles, so hold at global
+  route read +3.8 ps against the target of 13 ps, and the ECO stage put in 90 more after the
+  detailed route. The grades count a pad's delay at 1.44 fF; a pad in front of a tile pin drives
+  4 to 5 fF with a slower edge, which the tile's view charges as more setup. The ECO stage now
+  times its pads with the pad in and steps them down (five in release 1.1); the global route's
+  pads are not stepped down, and its setup repair after them carries the cost.
 - With a quarter of the slew limit in hand at global route, run 3's route had no slew violation,
   where release 1.0's left 103 pins on the end units' queue selects over the limit. Those selects
   were still buffered for slew only: in the first release run of 1.1 a BUFx10 drove 85 loads, and
   the path through it into `link_out_flit` went from +0.2 ps at global route to -23.7 ps routed.
   Since the commit after that run the flow's constraints limit fanout to 32; trial run 7 of
-  `runs/top/trunk_rebuild.rst` then read +3.2 ps of setup after its route. No release run has
-  used the limit yet.
+  `runs/top/trunk_rebuild.rst` then read +3.2 ps of setup after its route, and the second and
+  third release runs of 1.1, built with it, passed setup at SS. Neither the Liberty nor the SDC
+  that sign-off reads limits fanout, so sign-off does not judge it.
 - The flow chooses the ports' reference register with both corners loaded, sign-off at each
-  corner alone. The two stood 3.3 to 13.0 ps apart at FF in the runs of release 1.1, and their
-  distance at SS moved setup on the link inputs by about 4.7 ps in run 6. Hold pads take the
-  distance at FF into their margin; setup repair does not.
+  corner alone. The two stood 3.3 to 13.0 ps apart at FF in the trial runs and the first release
+  run of 1.1, and their distance at SS moved setup on the link inputs by about 4.7 ps in run 6.
+  Since the ECO stage reads the extracted parasitics before the SDC, they stood 0.0 and 0.1 ps
+  apart at FF in its sessions of the second and third release runs; the global route's sessions
+  still choose on estimated wires (0.4 ps apart in the third). Hold pads take the distance at FF
+  into their margin; setup repair does not.
 - The resizer's setup repair leaves the paths from `quadrant_id`, which are held to two `clk`
   periods by a `set_max_delay` without a clock, at -15 to -34 ps at global route.
 - The ECO stage of release 1.0 routed every signal net again (39 minutes), since its extraction
@@ -181,7 +192,21 @@ These were found by runs or by reading, and stay open:
   `flow/tile/abstract.tcl` now adds the 5% derates of the tile's paths to each input's setup and
   hold figure. On the first release run of 1.1, built on those views, flat timing and sign-off
   agree: both read the same setup miss, and flat hold from the inputs reads 0.5 ps better than
-  sign-off's. Release 1.0 stands signed off by the `signoff` command only.
+  sign-off's. In the second release run, on views whose figures were scalars at ideal slews,
+  flat timing read an input into a tile register at -6.0 ps of setup at SS where sign-off read the
+  port paths into the tiles at +4.8 ps. The tile's views now give setup, hold and clock-to-output
+  as tables over the clock and data slew (`flow/tile/view_tables.tcl`); in release 1.1 flat timing
+  reads input to register setup at +12.4 ps at SS and sign-off the worst port path into a tile at
+  +11.0 ps. The grid of the tables is 10 to 80 ps of clock slew and 5 to 200 ps of data slew;
+  outside it the timer extrapolates. Release 1.0 stands signed off by the `signoff` command only.
+- Flat timing reads a tile's output into a top register 14.8 ps worse in hold at FF than the top's
+  sign-off on the tile's views: tile 7's `g_output[2].flit[28]` into the east end's queue reads
+  +4.8 ps flat and +19.6 ps on the views in release 1.1 (`runs/release_1_1.rst`, section 10). The
+  views put the tile's derates back into setup and hold figures but not into clock-to-output; how
+  much of the difference that is was not measured. Both pass.
+- The top's own hand-off views (`flow/top/views.tcl`) are still written by `write_timing_model`
+  at ideal slews and without the top's derates, as the tile's were before release 1.1; the chip's
+  timing of the block's ports through them reads figures at ideal input edges.
 - The interface specification bounds an error bit's setting to 24 `clk` cycles, so the cycle in
   which an event meets a write of 1 to `ERROR` cannot be seen at the ports, and the bench sweeps
   every `aclk` edge instead.
