@@ -39,7 +39,8 @@ TILE_INPUTS_cts       := flow/tile/cts.mk flow/common/pre_cts.tcl \
 TILE_INPUTS_route     := flow/tile/route.mk flow/tile/pre_global_route.tcl
 TILE_INPUTS_final     := flow/tile/report_route.tcl flow/common/route_wires.tcl \
                          flow/common/picture.py
-TILE_INPUTS_abstract  := flow/tile/abstract.tcl flow/tile/view_tables.tcl flow/common/view_sdc.tcl
+TILE_INPUTS_abstract  := flow/tile/abstract.tcl flow/common/view_tables.tcl flow/common/view_sdc.tcl \
+                         flow/common/lef_obs.tcl
 
 # A stage's checksum file is rewritten only when the content of its inputs
 # changes, and its stamp follows the checksum and the previous stage's stamp.
@@ -101,16 +102,22 @@ $(TILE_BUILD)/final.stamp: $(TILE_BUILD)/route.stamp $(TILE_BUILD)/final.sum
 	touch $@
 
 # Views from the routed tile. Each timing view comes from a session with one
-# corner loaded.
+# corner loaded; the three sessions run side by side, four threads each.
+TILE_VIEW_CORNERS := WC:ss TC:tt BC:ff
+
 tile-abstract: $(TILE_BUILD)/abstract.stamp
 $(TILE_BUILD)/abstract.stamp: $(TILE_BUILD)/final.stamp $(TILE_BUILD)/abstract.sum
 	mkdir -p $(TILE_VIEWS)
-	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_ss \
-	  CORNERS= CORNER=WC VIEW_NAME=ss VIEW_DIR=$(abspath $(TILE_VIEWS))
-	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_tt \
-	  CORNERS= CORNER=TC VIEW_NAME=tt VIEW_DIR=$(abspath $(TILE_VIEWS))
-	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_ff \
-	  CORNERS= CORNER=BC VIEW_NAME=ff VIEW_DIR=$(abspath $(TILE_VIEWS))
+	pids=""; \
+	for corner in $(TILE_VIEW_CORNERS); do \
+	  $(TILE_ORFS) NUM_CORES=4 run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$${corner#*:} CORNERS= CORNER=$${corner%:*} VIEW_NAME=$${corner#*:} \
+	    VIEW_DIR=$(abspath $(TILE_VIEWS)) & \
+	  pids="$$pids $$!"; \
+	done; \
+	rc=0; \
+	for pid in $$pids; do wait $$pid || rc=1; done; \
+	exit $$rc
 	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/xbar_tile.v
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/xbar_tile.gds
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/xbar_tile.spef

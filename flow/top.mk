@@ -62,7 +62,8 @@ TOP_ROUTE_INPUTS := $(TOP_KEYS)/grt
 TOP_ECO_INPUTS   := $(TOP_KEYS)/route flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/hold_pads.tcl
 TOP_FINAL_INPUTS := $(TOP_KEYS)/eco flow/top/report_route.tcl flow/common/route_wires.tcl flow/common/picture.py \
   $(TOP_VIEWS)/xbar_tile.gds
-TOP_VIEW_INPUTS  := $(TOP_KEYS)/final flow/top/views.tcl flow/common/view_sdc.tcl
+TOP_VIEW_INPUTS  := $(TOP_KEYS)/final flow/top/views.tcl flow/common/view_sdc.tcl flow/common/view_tables.tcl \
+  flow/common/lef_obs.tcl
 
 $(TOP_KEYS)/synth: top-always
 	$(call top-key,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
@@ -173,16 +174,20 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_KEYS)/final
 	touch $@
 
 # Hand-off views of the top, each timing view from a session with one
-# corner loaded
+# corner loaded; the three sessions run side by side
 TOP_HANDOFF := $(TOP_BUILD)/views
 $(TOP_KEYS)/views.done: $(TOP_KEYS)/views
 	mkdir -p $(TOP_HANDOFF)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_ss CORNERS= CORNER=WC \
-	  ADDITIONAL_LIBS=$(CURDIR)/$(TOP_VIEWS)/xbar_tile_ss.lib VIEW_NAME=ss VIEW_DIR=$(CURDIR)/$(TOP_HANDOFF)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_tt CORNERS= CORNER=TC \
-	  ADDITIONAL_LIBS=$(CURDIR)/$(TOP_VIEWS)/xbar_tile_tt.lib VIEW_NAME=tt VIEW_DIR=$(CURDIR)/$(TOP_HANDOFF)
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_ff CORNERS= CORNER=BC \
-	  ADDITIONAL_LIBS=$(CURDIR)/$(TOP_VIEWS)/xbar_tile_ff.lib VIEW_NAME=ff VIEW_DIR=$(CURDIR)/$(TOP_HANDOFF)
+	pids=""; \
+	for corner in WC:ss TC:tt BC:ff; do \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_$${corner#*:} \
+	    CORNERS= CORNER=$${corner%:*} ADDITIONAL_LIBS=$(CURDIR)/$(TOP_VIEWS)/xbar_tile_$${corner#*:}.lib \
+	    VIEW_NAME=$${corner#*:} VIEW_DIR=$(CURDIR)/$(TOP_HANDOFF) & \
+	  pids="$$pids $$!"; \
+	done; \
+	rc=0; \
+	for pid in $$pids; do wait $$pid || rc=1; done; \
+	exit $$rc
 	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/xbar_top.v
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/xbar_top.gds
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/xbar_top.spef

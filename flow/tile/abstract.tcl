@@ -17,17 +17,18 @@ set views $::env(VIEW_DIR)
 # Design and constraints
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. common view_sdc.tcl]
-write_view_sdc $::env(TILE_FUNC_SDC) $::env(RESULTS_DIR)/6_view.sdc
+write_view_sdc $::env(TILE_FUNC_SDC) $::env(RESULTS_DIR)/6_view_$view.sdc
 
 # The early views come from the built tree with placement parasitics, so
 # that the top can be placed and its tree tried before the tile is routed.
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
-load_design $stage.odb 6_view.sdc
+load_design $stage.odb 6_view_$view.sdc
 if {$stage eq "6_final"} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set reload [list read_spef $::env(RESULTS_DIR)/6_final.spef]
 } else {
-  estimate_parasitics -placement
+  set reload [list estimate_parasitics -placement]
 }
+{*}$reload
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -50,20 +51,16 @@ report_clock_latency -digits 1
 # ----------------------------------------------------------------------------
 # The top drives the tile's pins through its own wires and clock trunk, with
 # slower edges than the ideal ones that write_timing_model would otherwise
-# assume, and its figures are scalars at those slews. In release 1.1 run 2
-# flat timing read setup -6.0 ps at SS on an input into a tile register,
-# where the top's sign-off on views written at ideal slews read the port
-# paths into the tiles at +4.8 ps. One model is written for each pair of a
-# clock slew at the clk pin and a data slew at the other inputs, and
-# view_tables merges them into one view whose setup, hold and
-# clock-to-output figures are tables over those slews, with the tile's own
-# derates put back into each setup and hold figure.
-source [file join [file dirname [info script]] view_tables.tcl]
-set clock_slews {10 40 80}
-set data_slews  {5 40 100 200}
-set models [view_tables::write_models $clock_slews $data_slews xbar_tile_$view xbar_tile \
-  $::env(RESULTS_DIR)/xbar_tile_$view]
-if {[catch {view_tables::merge $models $clock_slews $data_slews $views/xbar_tile_$view.lib} tally]} {
+# assume. One model is written for each pair of a clock slew at the clk pin
+# and a data slew at the other inputs, over the slew range of the
+# integration notes, and view_tables merges them into one view whose setup,
+# hold and clock-to-output figures are tables over those slews.
+source [file join [file dirname [info script]] .. common view_tables.tcl]
+set clock_slews $view_tables::clock_slews
+set data_slews  $view_tables::data_slews
+set written [view_tables::write_models clk $clock_slews $data_slews $view_tables::tree_slew \
+  xbar_tile_$view xbar_tile $::env(RESULTS_DIR)/xbar_tile_$view $reload]
+if {[catch {view_tables::merge $written $clock_slews $data_slews $view_tables::tree_slew $views/xbar_tile_$view.lib} tally]} {
   utl::error FLW 942 $tally
 }
 utl::info FLW 943 [format "%s view: tables over clock slews {%s} and data slews {%s} ps: %s" \
@@ -72,17 +69,15 @@ utl::info FLW 943 [format "%s view: tables over clock slews {%s} and data slews 
 # ----------------------------------------------------------------------------
 # Physical view
 # ----------------------------------------------------------------------------
-# Every layer the tile uses is blocked whole, except on M6 between the
-# straps inside the express band, which is left open for the top's wires.
+# Every layer the tile uses is blocked, except around its pins and on M6
+# between the straps inside the express band, which is left open for the
+# top's wires.
 if {$view ne "ss"} {
   exit
 }
 set block [ord::get_db_block]
-set die   [$block getDieArea]
 set band_low  [ord::dbu_to_microns [[odb::dbIntProperty_find $block express_band_low] getValue]]
 set band_high [ord::dbu_to_microns [[odb::dbIntProperty_find $block express_band_high] getValue]]
-set die_width  [ord::dbu_to_microns [$die xMax]]
-set die_height [ord::dbu_to_microns [$die yMax]]
 
 set open_gaps {}
 foreach obstruction [$block getObstructions] {
@@ -98,41 +93,7 @@ foreach obstruction [$block getObstructions] {
 
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/xbar_tile_full.lef
 
-set m6_rects {}
-set y 0.0
-foreach gap $open_gaps {
-  lassign $gap low high
-  lappend m6_rects [format "      RECT 0 %.3f %.3f %.3f ;" $y $die_width $low]
-  set y $high
-}
-lappend m6_rects [format "      RECT 0 %.3f %.3f %.3f ;" $y $die_width $die_height]
-
-set handle [open $::env(RESULTS_DIR)/xbar_tile_full.lef]
-set text [read $handle]
-close $handle
-set output {}
-set in_obs 0
-set layer ""
-foreach line [split $text \n] {
-  if {[regexp {^\s*OBS\s*$} $line]} {
-    set in_obs 1
-  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
-    set in_obs 0
-  }
-  if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-    lappend output $line
-    if {$layer eq "M6"} {
-      lappend output {*}$m6_rects
-    }
-    continue
-  }
-  if {$in_obs && $layer eq "M6" && [regexp {^\s*RECT} $line]} {
-    continue
-  }
-  lappend output $line
-}
-set handle [open $views/xbar_tile.lef w]
-puts -nonewline $handle [join $output \n]
-close $handle
+source [file join [file dirname [info script]] .. common lef_obs.tcl]
+utl::info FLW 951 [lef_obs::write $::env(RESULTS_DIR)/xbar_tile_full.lef $views/xbar_tile.lef $open_gaps]
 
 utl::info FLW 940 "Views written to $views, M6 open in [llength $open_gaps] gaps of the band $band_low to $band_high um"
