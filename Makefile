@@ -27,6 +27,54 @@ include flow/top.mk
 include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
+# Strap checker
+# ----------------------------------------------------------------------------
+# The checker binds into xbar_top, so every run of make bench carries it.
+# tb/ is written apart from the design and is left as it is, so the checker
+# joins the bench's sources here. The sign-off's bench refuses a bind as a
+# reach inside the design, so its runs do not carry the checker.
+STRAP_CHECK       := verif/xbar_strap_check.sv
+STRAP_CASE        := tests/cases/strap_change.sv
+STRAP_CASE_OUT    := $(CHECK_OUT)/strap-case
+STRAP_CASE_BINARY := $(STRAP_CASE_OUT)/obj_dir/Vstrap_change
+
+TB_SOURCES += $(STRAP_CHECK)
+$(TB_BINARY): $(STRAP_CHECK)
+
+# The checker must stop the runs that change quadrant_id with rst_n high and
+# at the fourth edge of rst_n low, and stay silent on the change at the
+# fifth.
+.PHONY: check-strap-case
+check-strap-case: $(STRAP_CASE_BINARY)
+	status=0; \
+	for change in high entry low; do \
+	  log=$(STRAP_CASE_OUT)/$$change.log; \
+	  rc=0; \
+	  $(STRAP_CASE_BINARY) +change=$$change > $$log 2>&1 || rc=$$?; \
+	  fired=$$(grep -c 'STRAP CHANGE' $$log || true); \
+	  ended=$$(grep -c '^STRAP CASE END' $$log || true); \
+	  if [ $$change = low ]; then \
+	    want="exit 0, no message, case end"; \
+	    [ $$rc -eq 0 ] && [ $$fired -eq 0 ] && [ $$ended -eq 1 ] && result=pass || result=fail; \
+	  else \
+	    want="checker message, run stopped"; \
+	    [ $$rc -ne 0 ] && [ $$fired -ge 1 ] && [ $$ended -eq 0 ] && result=pass || result=fail; \
+	  fi; \
+	  printf '%-6s %-4s exit %-3s messages %s (wanted: %s)\n' $$change $$result $$rc $$fired "$$want"; \
+	  grep -m 1 'STRAP CHANGE' $$log || true; \
+	  [ $$result = pass ] || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "STRAP CASE PASS"; else echo "STRAP CASE FAIL"; fi; \
+	exit $$status
+
+$(STRAP_CASE_BINARY): $(TB_RTL) $(TB_CELLS) $(STRAP_CHECK) $(STRAP_CASE)
+	mkdir -p $(STRAP_CASE_OUT)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_THREADS) \
+	  --top-module strap_change -Mdir $(STRAP_CASE_OUT)/obj_dir \
+	  $(TB_CELLS) $(TB_RTL) $(STRAP_CASE) $(STRAP_CHECK) > $(STRAP_CASE_OUT)/build.log 2>&1 || \
+	  { tail -40 $(STRAP_CASE_OUT)/build.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_OUT := build/ci

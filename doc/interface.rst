@@ -390,6 +390,15 @@ Port                  Dir    Width        Function
 ``scan_out``          out    36           chain outputs
 ===================== ====== ============ ================================================
 
+``quadrant_id`` must have at every rising ``clk`` edge the value that it had at the edge before,
+except at an edge at which ``rst_n`` is sampled low and was also sampled low at each of the four
+edges before it. Its paths end only at registers of the core domain, which keep working through
+the first three edges at which ``rst_n`` is sampled low (section 2) and whose clock arrives less
+than one period after ``clk`` at the port, so a change under this rule reaches them only while
+they are held in reset. A change settles within two periods, at the latest by edge 1 of
+``rst_n``, before the core domain leaves reset after edge 2, and the functional constraints
+therefore bound these paths to 1666 ps without clock latency and check no hold on them.
+
 13 Ports of ``xbar_tile``
 =========================
 
