@@ -23,7 +23,11 @@
 # insertion. Both err on the safe side: in release 1.1 the latest insertion
 # alone read the tile's link inputs 14.6 ps pessimistic, and the ideal-clock
 # difference, which can fall short of the register's insertion, read an
-# inject input's hold 3.4 ps optimistic. The models are written under
+# inject input's hold 3.4 ps optimistic. The block's own derated timing of
+# each input at the clock slew tree_slew and the first data slew then
+# replaces that entry, and the rest of the table moves with it, so that the
+# bound sets only the shape over the slews; with the latest insertion alone
+# the top's inputs into the tiles read 18 ps pessimistic in hold at SS. The models are written under
 # on-chip variation, as sign-off times, so that a setup figure counts from
 # the capture clock's earliest arrival and a hold figure from its latest,
 # which differ by 3 to 7% in the kit's tables even without derates.
@@ -174,6 +178,43 @@ proc view_tables::template_loads {model} {
   return [lsort -unique -real $loads]
 }
 
+# Each input's setup and hold as the block times them, with its 5% derates
+# and under on-chip variation, from an input delay of 0 on the first clock:
+# the data's arrival less the capture clock's, plus the check, in ps, as a
+# dict keyed by input name, capture clock, rise or fall, and max or min. The
+# session's uncertainty and input delays are given up, which the model
+# writer sets aside in any case.
+proc view_tables::derated_checks {} {
+  foreach side {-cell_delay -net_delay} {
+    set_timing_derate -early 0.95 $side
+    set_timing_derate -late 1.05 $side
+  }
+  set_clock_uncertainty 0 [all_clocks]
+  set inputs [all_inputs -no_clocks]
+  unset_input_delay $inputs
+  set_input_delay 0 -clock [lindex [all_clocks] 0] $inputs
+  set result {}
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        foreach end [find_timing_paths -${edge}_from $port -path_delay $side] {
+          if {[$end is_output_delay] || [$end is_path_delay] || [$end is_unconstrained]} {
+            continue
+          }
+          set arrival [$end data_arrival_time]
+          set clock [$end target_clk_delay]
+          set check [expr {$side eq "max" ? $arrival - $clock : $clock - $arrival}]
+          dict set result $name [get_name [$end target_clk]] $edge $side \
+            [expr {($check + [$end margin]) * 1e12}]
+        }
+      }
+    }
+  }
+  unset_timing_derate
+  return $result
+}
+
 # Writes one model of the loaded design for each pair of a clock slew at the
 # clock ports and a data slew at every other input, named
 # PREFIX_cC_dD.lib, and one with ideal clocks at each data slew, named
@@ -187,6 +228,7 @@ proc view_tables::write_models {clock_ports clock_slews data_slews tree_slew lib
   set models {}
   set spreads {}
   set loaded {}
+  set derated {}
   foreach clock_slew $clock_slews {
     set row {}
     foreach data_slew $data_slews {
@@ -200,6 +242,7 @@ proc view_tables::write_models {clock_ports clock_slews data_slews tree_slew lib
     lappend spreads [spreads]
     if {$clock_slew == $tree_slew} {
       set loaded [loaded_arrivals [template_loads [lindex $row 0]] $reload]
+      set derated [derated_checks]
     }
     lappend models $row
   }
@@ -212,7 +255,7 @@ proc view_tables::write_models {clock_ports clock_slews data_slews tree_slew lib
     lappend ideal $model
   }
   set_propagated_clock [all_clocks]
-  return [list $models $spreads $ideal $static_ports $loaded]
+  return [list $models $spreads $ideal $static_ports $loaded $derated]
 }
 
 proc view_tables::merge {written clock_slews data_slews tree_slew target} {
@@ -221,7 +264,7 @@ proc view_tables::merge {written clock_slews data_slews tree_slew target} {
   variable clock_paths
   variable edges
 
-  lassign $written models spreads ideal static_ports loaded
+  lassign $written models spreads ideal static_ports loaded derated
   if {[llength $models] != [llength $clock_slews] || [llength $clock_slews] < 2} {
     fail "[llength $models] rows of models for [llength $clock_slews] clock slews"
   }
@@ -293,7 +336,7 @@ proc view_tables::merge {written clock_slews data_slews tree_slew target} {
   set related ""
   set group_start -1
   set depth 0
-  set tally [dict create checks 0 static_checks 0 clock_paths 0 edges 0 earliest_edges 0 data 0]
+  set tally [dict create checks 0 timed_checks 0 static_checks 0 clock_paths 0 edges 0 earliest_edges 0 data 0]
   for {set i 0} {$i < $count} {incr i} {
     set line [lindex $reference $i]
 
@@ -379,6 +422,16 @@ proc view_tables::merge {written clock_slews data_slews tree_slew target} {
         }
         if {$static && $late} {
           dict incr tally static_checks
+        }
+        set edge [expr {$figure eq "rise_constraint" ? "rise" : "fall"}]
+        set side [expr {$late ? "max" : "min"}]
+        if {!$static && [dict exists $derated $pin $related $edge $side]} {
+          set entry [string trim [lindex [split [string trim [lindex $rows $tree_row] \"] ,] 0]]
+          set offset [expr {[dict get $derated $pin $related $edge $side] - $entry}]
+          set rows [lmap row $rows {
+            quote [lmap number [split [string trim $row \"] ,] {expr {[string trim $number] + $offset}}]
+          }]
+          dict incr tally timed_checks
         }
         lappend output "$indent$figure\(xbar_check\) \{" "$indent  $clock_index" \
           "$indent  index_2([quote $data_slews]);" "$indent  values([join $rows {, }]);"

@@ -7,7 +7,9 @@
 # merges them, then reads the view back and times a setup at one pair of
 # slews: the library setup must be the table's entry, 1.05 v + 0.1 L from
 # that pair's own model, where L is the insertion of the register behind the
-# setup (the figure less the ideal-clock model's), not the latest one. The same session times q2 both ways: the view's
+# setup (the figure less the ideal-clock model's), not the latest one,
+# moved by the block's own derated timing at the first slews; there the
+# view must read the block's setup itself. The same session times q2 both ways: the view's
 # latest and earliest clock-to-output must lie as far apart as the block's
 # own arrivals. A merge with the input as a static port must read its setup
 # from the model with ideal clocks. A last merge is given a model of another
@@ -48,8 +50,20 @@ if {$block_spread < 5.0} {
   fail [format "the block's q2 spread is %.3f ps, too small to tell the arcs apart" $block_spread]
 }
 
-# The expected setup at clock slew 40 and data slew 100, from that model
-# and the model with ideal clocks at data slew 100.
+# The block's own setup of a at clock slew 10 and data slew 5, with its
+# derates and under on-chip variation, from an input delay of 0
+foreach side {-cell_delay -net_delay} {
+  set_timing_derate -early 0.95 $side
+  set_timing_derate -late 1.05 $side
+}
+set_input_transition 10 [get_ports clk]
+set_input_transition 5 [get_ports a]
+set end [lindex [find_timing_paths -rise_from [get_ports a] -path_delay max] 0]
+set timed [expr {([$end data_arrival_time] - [$end target_clk_delay] + [$end margin]) * 1e12}]
+
+# The expected setup at clock slew 40 and data slew 100: that model's
+# figure, 1.05 v + 0.1 L, moved by the block's own timing at 10 and 5 less
+# the same formula there.
 proc scalar_after {file kind} {
   set handle [open $file]
   set text [read $handle]
@@ -60,16 +74,20 @@ proc scalar_after {file kind} {
   }
   return $value
 }
-set pair $out/model_c40_d100.lib
-set handle [open $pair]
-regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $handle] -> insertion
-close $handle
-set setup [scalar_after $pair setup_rising]
-set latency [expr {[scalar_after $out/model_ideal_d100.lib setup_rising] - $setup}]
-if {$latency < 0 || $insertion - $latency < 5.0} {
-  fail [format "a's register lies %.3f ps in, the latest %.3f ps: too close to tell the two apart" $latency $insertion]
+proc formula {model ideal} {
+  set handle [open $model]
+  regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} [read $handle] -> insertion
+  close $handle
+  set setup [scalar_after $model setup_rising]
+  set latency [expr {[scalar_after $ideal setup_rising] - $setup}]
+  if {$latency < 0 || $insertion - $latency < 5.0} {
+    fail [format "a's register lies %.3f ps in, the latest %.3f ps: too close to tell the two apart" $latency $insertion]
+  }
+  return [expr {1.05 * $setup + 0.1 * $latency}]
 }
-set expected [expr {1.05 * $setup + 0.1 * $latency}]
+set pair $out/model_c40_d100.lib
+set offset [expr {$timed - [formula $out/model_c10_d5.lib $out/model_ideal_d5.lib]}]
+set expected [expr {[formula $pair $out/model_ideal_d100.lib] + $offset}]
 
 # A design-free session reads the merged view back.
 set script $out/read_back.tcl
@@ -94,6 +112,27 @@ if {abs(-$read - $expected) > 0.002} {
   fail [format "setup read back %.3f ps, expected %.3f ps" [expr {-$read}] $expected]
 }
 puts [format "setup at clock 40 ps, data 100 ps: %.3f ps read back, %.3f ps expected" [expr {-$read}] $expected]
+
+# At clock slew 10 and data slew 5 the view reads the block's own setup.
+set handle [open $script w]
+puts $handle [join [list \
+  "read_liberty $out/slew_pair.lib" \
+  "read_verilog $here/slew_pair.v" \
+  "link_design slew_pair_top" \
+  "create_clock -period 833 \[get_ports clk\]" \
+  "set_propagated_clock \[all_clocks\]" \
+  "set_input_delay 0 -clock clk \[get_ports a\]" \
+  "set_input_transition 5 \[get_ports a\]" \
+  "set_input_transition 10 \[get_ports clk\]" \
+  "report_checks -rise_to u/a -digits 3"] \n]
+close $handle
+if {![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} [exec sta -no_splash -exit $script] -> read]} {
+  fail "no library setup time at clock 10 ps, data 5 ps"
+}
+if {abs(-$read - $timed) > 0.002} {
+  fail [format "setup at clock 10 ps, data 5 ps read back %.3f ps, the block's %.3f ps" [expr {-$read}] $timed]
+}
+puts [format "setup at clock 10 ps, data 5 ps: %.3f ps read back, the block's own %.3f ps" [expr {-$read}] $timed]
 
 set arcs [regexp -all -inline {(-?[0-9.]+)\s+[-0-9.]+ v u/q2 \(slew_pair\)} $report]
 if {[llength $arcs] != 4} {
