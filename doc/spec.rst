@@ -607,15 +607,29 @@ register at once. ``tile_id`` and ``quadrant_id`` are static but are timed like 
 input, so that the route decode behind them stays bounded.
 
 The top times the tiles on their timing views. A view's setup and hold at each input, and its
-clock-to-output at each output, are tables over the slew at the tile's clock pin (10, 40 and
-80 ps) and at the input (5, 40, 100 and 200 ps), each entry from a model written at that pair of
-slews, with the tile's 5% derates put back. Release 1.1 run 2, on views written at ideal slews,
+clock-to-output at each output, are tables over the slew at the tile's clock pin (5, 10, 40, 80,
+160 and 320 ps) and at the input (5, 40, 100, 200 and 320 ps), which span the slew limit of
+320 ps, each entry from a model written at that pair of slews. Setup and hold carry the tile's
+5% derates, which an integrating SDC's cell derates do not reach. Clock-to-output is nominal,
+since those derates scale it, and is given twice at each output under complementary conditions
+on the clock pin: from the latest path, which the timer takes for setup, and from the earliest,
+which it takes for hold. The top's views are written the same way. Release 1.1 run 2, on views written at ideal slews,
 read the port paths into the tiles at +4.8 ps of setup at SS in the top's sign-off, while flat
 timing read an input into a tile register at -6.0 ps (record "Release 1.1", section 9). On
 the routed tile of release 1.1 run 3, its SS view reads 10.4 ps more setup on a falling
 ``flt_credit`` at a data slew of 40 ps than at 5 ps, and 6.6 ps less at a clock slew of 40 ps
 than at 10 ps, so a view at ideal slews misses part of what a slow input edge costs inside the
-tile.
+tile. In the build of release 1.1 the FF view gave tile 7's ``east_out_flit[28]`` a falling
+clock-to-output of 175.4 ps from its latest path, and hold into the east end's queue read
++19.6 ps at the top against +4.8 ps flat. Views with both arcs, written by the scripts of
+release 1.2 from the same routed tile, give the earliest path 14.7 ps less, and the top's sign-off
+database then reads the same path at +5.7 ps.
+
+The views of both levels are held to the routed level by ``make check-views``, which times each
+class of ports through the view and on the routed level at SS and FF, at input slews of 5 and
+320 ps and output loads of 1 and 46 fF. A view may read up to 10 ps less slack than the routed
+level, because its tables interpolate over slew and load and the derate on its checks is a
+formula, and no more than 2 ps more, because the chip closes its timing on the view.
 
 10 Floorplan
 ============

@@ -519,40 +519,8 @@ if {$routed_nets || [info exists ::env(TILE_ROUTED)]} {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-proc pin_box {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
-    return {}
-  }
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
-}
-
-proc side_of {name} {
-  set box [pin_box $name]
-  if {![llength $box]} {
-    return none
-  }
-  lassign $box x0 y0 x1 y1
-  set die [[ord::get_db_block] getDieArea]
-  if {$y1 >= [$die yMax]} { return north }
-  if {$y0 <= [$die yMin]} { return south }
-  if {$x0 <= [$die xMin]} { return west }
-  if {$x1 >= [$die xMax]} { return east }
-  return inside
-}
-
-set sides {
-  inj_*      north
-  slc_*      south
-  flt_*      south
-  cpl_*      south
-  clk        south
-  west_*     west
-  cfg_in_*   west
-  east_*     east
-  cfg_out_*  east
-}
+source [file join [file dirname [info script]] pin_sides.tcl]
+set sides [dict get $pin_sides tile]
 set layers_used {}
 set signal_pins 0
 foreach bterm [$block getBTerms] {

@@ -14,10 +14,12 @@ CHECK_NEWEST     = $(if $(call CHECK_FOUND,$(1)),$(firstword $(shell ls -t $(cal
 
 .PHONY: check-own check-reset-x check-scan check-scan-tile check-scan-top check-slvt \
         check-levels check-levels-tile check-levels-top check-ir check-flat check-flat-case \
-        check-floorplan-top check-express
+        check-floorplan-top check-express check-lef check-lef-case
 
+# bench runs every bench run with the strap checker of verif/, which the
+# sign-off's own bench runs cannot carry.
 check-own: check-reset-x check-scan check-slvt check-levels check-ir check-flat check-floorplan-top \
-           check-express
+           check-express check-boundary bench
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation of the RTL
@@ -156,6 +158,53 @@ check-flat-case:
 	grep -q '^FLAT TIMING FAIL: func at slow: .*setup register to output' $(CHECK_OUT)/flat-case/func_slow.log
 
 # ----------------------------------------------------------------------------
+# Hand-off LEF of each level against its routed database
+# ----------------------------------------------------------------------------
+# CHECK_LEF_BUILD points every path at another build folder. A pass leaves
+# the checksums of both LEFs in judged.txt for the hand-off manifest.
+CHECK_LEF_BUILD    ?= build
+CHECK_LEF_TILE_LEF ?= $(CHECK_LEF_BUILD)/handoff/xbar_tile.lef
+CHECK_LEF_TILE_ODB ?= $(CHECK_LEF_BUILD)/tile/results/asap7/tile/base/6_final.odb
+CHECK_LEF_TOP_LEF  ?= $(CHECK_LEF_BUILD)/handoff/xbar_top.lef
+CHECK_LEF_TOP_ODB  ?= $(CHECK_LEF_BUILD)/top/results/asap7/top/base/6_final.odb
+CHECK_LEF_PATHS     = CHECK_LEF_TILE_LEF=$(CHECK_LEF_TILE_LEF) CHECK_LEF_TILE_ODB=$(CHECK_LEF_TILE_ODB) \
+                      CHECK_LEF_TOP_LEF=$(CHECK_LEF_TOP_LEF) CHECK_LEF_TOP_ODB=$(CHECK_LEF_TOP_ODB)
+
+check-lef:
+	mkdir -p $(CHECK_OUT)/lef
+	status=0; \
+	for level in tile top; do \
+	  CHECK_LEF_LEVEL=$$level $(CHECK_LEF_PATHS) $(CHECK_OPENROAD) scripts/check_lef.tcl \
+	    | tee $(CHECK_OUT)/lef/$$level.log | grep -E "^($$level(:| miss:)|LEF CHECK)" || status=1; \
+	  grep -q '^LEF CHECK PASS' $(CHECK_OUT)/lef/$$level.log || status=1; \
+	done; \
+	rm -f $(CHECK_OUT)/lef/judged.txt; \
+	if [ $$status -eq 0 ]; then \
+	  sha256sum $(CHECK_LEF_TILE_LEF) $(CHECK_LEF_TOP_LEF) | awk '{print $$1, "check-lef"}' > $(CHECK_OUT)/lef/judged.txt; \
+	fi; \
+	exit $$status
+
+# The bad input must fail on the moved pin's layer, shape and edge, on the
+# unblocked layer, on rst_n under an added OBS rectangle and on M2 left open
+# far from any pin. It must be made from a LEF that passes, so that rst_n is
+# the one pin covered on M5.
+CHECK_LEF_CASE = $(CHECK_OUT)/lef-case
+
+check-lef-case:
+	mkdir -p $(CHECK_LEF_CASE)
+	tclsh tests/cases/lef_pin_moved.tcl $(CHECK_LEF_TILE_LEF) $(CHECK_LEF_CASE)/xbar_tile.lef
+	CHECK_LEF_LEVEL=tile CHECK_LEF_TILE_LEF=$(CHECK_LEF_CASE)/xbar_tile.lef CHECK_LEF_TILE_ODB=$(CHECK_LEF_TILE_ODB) \
+	  $(CHECK_OPENROAD) scripts/check_lef.tcl | tee $(CHECK_LEF_CASE)/tile.log | grep -E '^(tile miss|LEF CHECK)' || true
+	grep -q '^LEF CHECK FAIL: tile' $(CHECK_LEF_CASE)/tile.log
+	grep -qx 'tile miss: clk: layer M4 in the LEF, M5 in the database' $(CHECK_LEF_CASE)/tile.log
+	grep -q '^tile miss: clk: shapes without a match, 1 in the LEF (first M4 .* and 1 in the database (first M5 ' $(CHECK_LEF_CASE)/tile.log
+	grep -qx 'tile miss: clk: on the west edge, wanted south' $(CHECK_LEF_CASE)/tile.log
+	grep -qx 'tile miss: M3: not blocked in the LEF, though the database has wires on it' $(CHECK_LEF_CASE)/tile.log
+	grep -q '^tile miss: M5: OBS covers 1 shapes that must stay open, .*: signal pins rst_n$$' $(CHECK_LEF_CASE)/tile.log
+	grep -q '^tile covered: M5 rst_n (' $(CHECK_LEF_CASE)/tile.log
+	grep -q '^tile miss: M2: .* um2 of the die is neither blocked nor within 0.036 um of a pin shape$$' $(CHECK_LEF_CASE)/tile.log
+
+# ----------------------------------------------------------------------------
 # Power-virus IR report and hand-off views
 # ----------------------------------------------------------------------------
 # Both read finished builds and start no stage. BUILD_COMMIT names the
@@ -186,7 +235,9 @@ ir-report:
 # The views of both levels in one folder. The mode constraints are written
 # from the routed databases, one session a mode with the slow corner alone,
 # so that the port budgets name their reference registers and need no
-# helper; the other views are copied as the level's make wrote them.
+# helper; the other views are copied as the level's make wrote them. The
+# Liberty views and the LEFs are then held to the routed levels, and the
+# manifest names each check that passed on a view.
 HANDOFF_DIR   ?= build/handoff
 HANDOFF_COPY  := $(addprefix $(TILE_VIEWS)/xbar_tile,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef) \
                  $(addprefix $(TOP_HANDOFF)/xbar_top,.gds .lef _ss.lib _tt.lib _ff.lib .v .spef)
@@ -194,7 +245,7 @@ HANDOFF_OUT    = $(abspath $(HANDOFF_DIR))
 
 handoff:
 	tclsh scripts/run_commit.tcl $(BUILD_COMMIT) $(BUILD_RECORDS)
-	rm -rf $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(VIEW_CHECK_OUT)/judged.txt $(CHECK_OUT)/lef/judged.txt
 	mkdir -p $(HANDOFF_DIR)
 	for view in $(HANDOFF_COPY); do \
 	  test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; \
@@ -208,7 +259,13 @@ handoff:
 	    RUN_LOG_NAME_STEM=mode_sdc_$$mode CORNERS= CORNER=WC ADDITIONAL_LIBS=$(CURDIR)/$(TOP_VIEWS)/xbar_tile_ss.lib \
 	    MODE_SDC=$(CURDIR)/constraints/top_$$mode.sdc MODE_SDC_OUT=$(HANDOFF_OUT)/xbar_top_$$mode.sdc; \
 	done
-	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(BUILD_COMMIT) build/signoff $(HANDOFF_DIR)/MANIFEST.txt
+	rc=0; \
+	$(MAKE) --no-print-directory check-views VIEW_CHECK_VIEWS=$(HANDOFF_DIR) || rc=1; \
+	$(MAKE) --no-print-directory check-lef CHECK_LEF_TILE_LEF=$(HANDOFF_DIR)/xbar_tile.lef \
+	  CHECK_LEF_TOP_LEF=$(HANDOFF_DIR)/xbar_top.lef || rc=1; \
+	tclsh scripts/handoff_manifest.tcl $(HANDOFF_DIR) $(BUILD_COMMIT) build/signoff $(HANDOFF_DIR)/MANIFEST.txt \
+	  $$(ls $(VIEW_CHECK_OUT)/judged.txt $(CHECK_OUT)/lef/judged.txt 2>/dev/null) || rc=1; \
+	exit $$rc
 
 # ----------------------------------------------------------------------------
 # Express spans on the M6 band
@@ -246,7 +303,7 @@ hold-causes:
 # ----------------------------------------------------------------------------
 # Tile view tables over slew
 # ----------------------------------------------------------------------------
-# flow/tile/view_tables.tcl on a two-buffer block: the merged view must read
+# flow/common/view_tables.tcl on a two-buffer block: the merged view must read
 # back the setup of the model at the same slews, and a grid holding another
 # block's model must stop the merge.
 .PHONY: check-view-tables
@@ -255,3 +312,120 @@ check-view-tables:
 	CASE_ROOT=$(CURDIR) CASE_OUT=$(CURDIR)/$(CHECK_OUT)/view-tables \
 	  sta -no_splash -exit tests/cases/view_tables/merge.tcl | tee $(CHECK_OUT)/view-tables/merge.log
 	grep -q '^VIEW TABLES PASS' $(CHECK_OUT)/view-tables/merge.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views against the routed levels at the ports
+# ----------------------------------------------------------------------------
+# Each level's Liberty view at SS and FF times the level's ports in a
+# wrapper, and the routed level times them on its sign-off database, at
+# both range ends of input slew and output load. The sessions run one after
+# another, since the top's database needs several GB. VIEW_CHECK_BUILD
+# points the check at another build folder. A pass leaves the checksums of
+# the views that it held in judged.txt for the hand-off manifest.
+VIEW_CHECK_BUILD   ?= build
+VIEW_CHECK_VIEWS   ?= $(VIEW_CHECK_BUILD)/handoff
+VIEW_CHECK_SIGNOFF ?= $(VIEW_CHECK_BUILD)/signoff
+VIEW_CHECK_OUT     ?= $(CHECK_OUT)/views
+VIEW_CHECK_LEVELS  ?= tile top
+VIEW_CHECK_CORNERS ?= SS FF
+VIEW_CHECK_MODES   ?= func shift
+VIEW_CHECK_ENDS    := low high
+
+.PHONY: check-views check-views-case
+
+check-views:
+	mkdir -p $(VIEW_CHECK_OUT)
+	rm -f $(VIEW_CHECK_OUT)/block_*.tsv $(VIEW_CHECK_OUT)/view_*.tsv
+	for level in $(VIEW_CHECK_LEVELS); do \
+	  for corner in $(VIEW_CHECK_CORNERS); do \
+	    for mode in $(VIEW_CHECK_MODES); do \
+	      stem=$${level}_$${mode}_$$corner; \
+	      export VIEW_CHECK_LEVEL=$$level VIEW_CHECK_MODE=$$mode VIEW_CHECK_CORNER=$$corner \
+	        VIEW_CHECK_RUN=$(VIEW_CHECK_SIGNOFF)/$$level VIEW_CHECK_SDC=constraints/$${level}_$$mode.sdc \
+	        VIEW_CHECK_VIEWS=$(VIEW_CHECK_VIEWS) VIEW_CHECK_OUT=$(VIEW_CHECK_OUT); \
+	      VIEW_CHECK_SIDE=block $(CHECK_OPENROAD) scripts/view_check.tcl > $(VIEW_CHECK_OUT)/block_$$stem.log 2>&1; \
+	      grep -E '^(VIEW CHECK SESSION|  reference)' $(VIEW_CHECK_OUT)/block_$$stem.log \
+	        || tail -3 $(VIEW_CHECK_OUT)/block_$$stem.log; \
+	      for end in $(VIEW_CHECK_ENDS); do \
+	        VIEW_CHECK_SIDE=view VIEW_CHECK_END=$$end sta -no_splash -exit -threads $(CHECK_THREADS) \
+	          scripts/view_check.tcl > $(VIEW_CHECK_OUT)/view_$${stem}_$$end.log 2>&1; \
+	        grep '^VIEW CHECK SESSION' $(VIEW_CHECK_OUT)/view_$${stem}_$$end.log \
+	          || tail -3 $(VIEW_CHECK_OUT)/view_$${stem}_$$end.log; \
+	      done; \
+	    done; \
+	  done; \
+	done
+	python3 scripts/view_check.py $(VIEW_CHECK_OUT) --levels "$(VIEW_CHECK_LEVELS)" --modes "$(VIEW_CHECK_MODES)" \
+	  --corners "$(VIEW_CHECK_CORNERS)" | tee $(VIEW_CHECK_OUT)/summary.log
+	rm -f $(VIEW_CHECK_OUT)/judged.txt
+	grep -q '^VIEW CHECK PASS' $(VIEW_CHECK_OUT)/summary.log
+	for level in $(VIEW_CHECK_LEVELS); do \
+	  for corner in $(VIEW_CHECK_CORNERS); do \
+	    sha256sum $(VIEW_CHECK_VIEWS)/xbar_$${level}_$$(echo $$corner | tr A-Z a-z).lib; \
+	  done; \
+	done | awk '{print $$1, "check-views"}' > $(VIEW_CHECK_OUT)/judged.txt
+
+# The tile's SS view with 30 ps more setup on the eject inputs: against a
+# run on the views as they are, the check must fail on that class alone.
+VIEW_CASE_OUT := $(CHECK_OUT)/views-case
+VIEW_CASE_SCOPE := VIEW_CHECK_LEVELS=tile VIEW_CHECK_CORNERS=SS VIEW_CHECK_MODES=func
+
+check-views-case:
+	rm -rf $(VIEW_CASE_OUT)
+	mkdir -p $(VIEW_CASE_OUT)/views
+	tclsh tests/cases/view_late_setup.tcl $(VIEW_CHECK_VIEWS)/xbar_tile_ss.lib $(VIEW_CASE_OUT)/views/xbar_tile_ss.lib
+	$(MAKE) --no-print-directory check-views $(VIEW_CASE_SCOPE) VIEW_CHECK_OUT=$(VIEW_CASE_OUT)/good || true
+	$(MAKE) --no-print-directory check-views $(VIEW_CASE_SCOPE) VIEW_CHECK_OUT=$(VIEW_CASE_OUT)/bad \
+	  VIEW_CHECK_VIEWS=$(VIEW_CASE_OUT)/views || true
+	python3 scripts/view_check.py $(VIEW_CASE_OUT)/bad --levels tile --modes func --corners SS \
+	  --baseline $(VIEW_CASE_OUT)/good --expect tile/func/eject/in | tee $(VIEW_CASE_OUT)/case.log
+	grep -q '^VIEW CHECK CASE PASS' $(VIEW_CASE_OUT)/case.log
+
+# ----------------------------------------------------------------------------
+# Tile-boundary classes, flat against the tile views
+# ----------------------------------------------------------------------------
+# One flat session (sta) and then one view session (openroad) for each mode
+# and corner, one after the other. The view session times the top's sign-off
+# database on the tile views. CHECK_BOUNDARY_EDIT names a script sourced in
+# the view sessions only, after the constraints.
+CHECK_BOUNDARY_TILE    ?= build/signoff/tile
+CHECK_BOUNDARY_TOP     ?= build/signoff/top
+CHECK_BOUNDARY_MODES   ?= func shift
+CHECK_BOUNDARY_CORNERS ?= SS FF
+CHECK_BOUNDARY_EDIT    ?=
+CHECK_BOUNDARY_OUT     ?= $(CHECK_OUT)/boundary
+CHECK_BOUNDARY_PATHS    = BOUNDARY_TILE=$(CHECK_BOUNDARY_TILE) BOUNDARY_TOP=$(CHECK_BOUNDARY_TOP) \
+                          BOUNDARY_OUT=$(CHECK_BOUNDARY_OUT)
+
+.PHONY: check-boundary check-boundary-case
+
+check-boundary:
+	mkdir -p $(CHECK_BOUNDARY_OUT)
+	rm -f $(CHECK_BOUNDARY_OUT)/*.tsv $(CHECK_BOUNDARY_OUT)/check.log
+	for mode in $(CHECK_BOUNDARY_MODES); do \
+	  for corner in $(CHECK_BOUNDARY_CORNERS); do \
+	    log=$(CHECK_BOUNDARY_OUT)/flat_$${mode}_$$corner.log; \
+	    BOUNDARY_SIDE=flat BOUNDARY_MODE=$$mode BOUNDARY_CORNER=$$corner $(CHECK_BOUNDARY_PATHS) \
+	      sta -no_splash -exit -threads $(CHECK_THREADS) scripts/boundary_timing.tcl > $$log 2>&1 || true; \
+	    grep -E '^(BOUNDARY SESSION|Error)' $$log || echo "flat $$mode $$corner: no end line in $$log"; \
+	    log=$(CHECK_BOUNDARY_OUT)/view_$${mode}_$$corner.log; \
+	    BOUNDARY_SIDE=view BOUNDARY_MODE=$$mode BOUNDARY_CORNER=$$corner $(CHECK_BOUNDARY_PATHS) \
+	    BOUNDARY_EDIT=$(CHECK_BOUNDARY_EDIT) \
+	      $(CHECK_OPENROAD) scripts/boundary_timing.tcl > $$log 2>&1 || true; \
+	    grep -E '^(BOUNDARY SESSION|Error)' $$log || echo "view $$mode $$corner: no end line in $$log"; \
+	  done; \
+	done
+	tclsh scripts/boundary_table.tcl $(CHECK_BOUNDARY_OUT) "$(CHECK_BOUNDARY_MODES)" "$(CHECK_BOUNDARY_CORNERS)" \
+	  > $(CHECK_BOUNDARY_OUT)/check.log || true
+	cat $(CHECK_BOUNDARY_OUT)/check.log
+	grep -q '^BOUNDARY CHECK PASS' $(CHECK_BOUNDARY_OUT)/check.log
+
+# The bad input slows tile 7's early delays on the views only, so the
+# tile's hold into the top's registers at FF must read more than 10 ps
+# under flat.
+check-boundary-case:
+	$(MAKE) --no-print-directory check-boundary CHECK_BOUNDARY_MODES=func CHECK_BOUNDARY_CORNERS=FF \
+	  CHECK_BOUNDARY_EDIT=tests/cases/boundary_view_derate.tcl CHECK_BOUNDARY_OUT=$(CHECK_OUT)/boundary-case || true
+	grep -q '^BOUNDARY CHECK FAIL' $(CHECK_OUT)/boundary-case/check.log
+	grep -q '^boundary miss: func FF hold tile output -> top register: view - flat -[0-9.]* ps below -10.00 ps' \
+	  $(CHECK_OUT)/boundary-case/check.log

@@ -3,10 +3,12 @@
 # Manifest of the hand-off views
 # ============================================================================
 
-# Run as: tclsh scripts/handoff_manifest.tcl FOLDER COMMIT RUNS OUTPUT
+# Run as: tclsh scripts/handoff_manifest.tcl FOLDER COMMIT RUNS OUTPUT ?JUDGED ...?
 # RUNS is the folder of the sign-off runs. A view counts as judged by a run
 # when that run read a file of the same content, or wrote the same netlist
-# from the database it judged.
+# from the database it judged. Each JUDGED file is written by one of the
+# project's view checks when it passes, a line 'SHA256 CHECK' for each file
+# it held, and names that check as a judge of the same content.
 package require json
 
 proc fail {text} {
@@ -14,9 +16,9 @@ proc fail {text} {
   exit 1
 }
 
-lassign $argv folder commit runs output
+set judged_files [lassign $argv folder commit runs output]
 if {$output eq ""} {
-  fail "usage: tclsh scripts/handoff_manifest.tcl FOLDER COMMIT RUNS OUTPUT"
+  fail "usage: tclsh scripts/handoff_manifest.tcl FOLDER COMMIT RUNS OUTPUT ?JUDGED ...?"
 }
 
 proc sha256 {file} {
@@ -43,6 +45,23 @@ foreach run {tile top} {
     fail "cannot read $netlist"
   }
   dict lappend judged [sha256 $netlist] $run
+}
+
+foreach file $judged_files {
+  if {![file readable $file]} {
+    fail "cannot read $file"
+  }
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^([0-9a-f]{64}) (\S+)$} $line -> hash check]} {
+      fail "$file: cannot read '$line'"
+    }
+    dict lappend judged $hash $check
+  }
+  close $handle
 }
 
 # ----------------------------------------------------------------------------
@@ -73,7 +92,8 @@ foreach file [glob -nocomplain -directory $folder -tails *] {
 set handle [open $output w]
 puts $handle "# Hand-off views of Rumonge-XBAR, written by scripts/handoff_manifest.tcl (make handoff)."
 puts $handle "# Commit is the commit whose checkout built the view. Judged names the sign-off run that read"
-puts $handle "# the same file, or wrote the same netlist from the database it judged; '-' for none."
+puts $handle "# the same file, or wrote the same netlist from the database it judged, and the project's view"
+puts $handle "# check (check-views, check-lef) that passed on the same file; '-' for none."
 puts $handle [format "%-22s %12s  %-64s  %-9s %s" file bytes sha256 commit judged]
 foreach row $rows {
   puts $handle [format "%-22s %12d  %-64s  %-9s %s" {*}$row]
