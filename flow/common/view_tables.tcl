@@ -179,30 +179,33 @@ proc view_tables::template_loads {model} {
 }
 
 # Each input's setup and hold as the block times them, with its 5% derates
-# and under on-chip variation, from an input delay of 0 on the first clock:
-# the data's arrival less the capture clock's, plus the check, in ps, as a
-# dict keyed by input name, capture clock, rise or fall, and max or min. The
-# session's uncertainty and input delays are given up, which the model
-# writer sets aside in any case.
+# and under on-chip variation: the data's arrival from the input pin less
+# the capture clock's, plus the check, in ps, as a dict keyed by input
+# name, capture clock, rise or fall, and max or min. The arrival at the pin
+# from the constraints' input delay is taken off, since the sign-off's SDC
+# helper lets no input delay with a reference pin be replaced.
 proc view_tables::derated_checks {} {
   foreach side {-cell_delay -net_delay} {
     set_timing_derate -early 0.95 $side
     set_timing_derate -late 1.05 $side
   }
-  set_clock_uncertainty 0 [all_clocks]
-  set inputs [all_inputs -no_clocks]
-  unset_input_delay $inputs
-  set_input_delay 0 -clock [lindex [all_clocks] 0] $inputs
+  sta::find_timing_cmd 1
   set result {}
-  foreach port $inputs {
+  foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     foreach edge {rise fall} {
       foreach side {max min} {
+        set start [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+        if {$start eq "NULL"} {
+          continue
+        }
+        set start [$start arrival]
         foreach end [find_timing_paths -${edge}_from $port -path_delay $side] {
           if {[$end is_output_delay] || [$end is_path_delay] || [$end is_unconstrained]} {
             continue
           }
-          set arrival [$end data_arrival_time]
+          set arrival [expr {[$end data_arrival_time] - $start}]
           set clock [$end target_clk_delay]
           set check [expr {$side eq "max" ? $arrival - $clock : $clock - $arrival}]
           dict set result $name [get_name [$end target_clk]] $edge $side \

@@ -29,6 +29,7 @@ read_verilog $here/slew_pair.v
 link_design slew_pair
 create_clock -period 833 [get_ports clk]
 set_propagated_clock [all_clocks]
+set_input_delay 50 -clock clk [get_ports a]
 
 set clock_slews {10 40 80}
 set data_slews  {5 40 100 200}
@@ -51,7 +52,7 @@ if {$block_spread < 5.0} {
 }
 
 # The block's own setup of a at clock slew 10 and data slew 5, with its
-# derates and under on-chip variation, from an input delay of 0
+# derates and under on-chip variation, less its input delay of 50 ps
 foreach side {-cell_delay -net_delay} {
   set_timing_derate -early 0.95 $side
   set_timing_derate -late 1.05 $side
@@ -59,7 +60,7 @@ foreach side {-cell_delay -net_delay} {
 set_input_transition 10 [get_ports clk]
 set_input_transition 5 [get_ports a]
 set end [lindex [find_timing_paths -rise_from [get_ports a] -path_delay max] 0]
-set timed [expr {([$end data_arrival_time] - [$end target_clk_delay] + [$end margin]) * 1e12}]
+set timed [expr {([$end data_arrival_time] - 50e-12 - [$end target_clk_delay] + [$end margin]) * 1e12}]
 
 # The expected setup at clock slew 40 and data slew 100: that model's
 # figure, 1.05 v + 0.1 L, moved by the block's own timing at 10 and 5 less
