@@ -199,9 +199,11 @@ edges aligned, since the block times the two clocks as synchronous.
 ================
 
 ``make handoff`` builds the views below for both levels from the routed databases into
-``build/handoff``, with a manifest of each file's size, checksum and the commit that built it.
-The manifest of the release run is committed as ``runs/handoff_manifest.txt``. The tile's views
-serve the flat timing of the top, and the top's views serve the chip.
+``build/handoff``, holds the Liberty views and the LEFs to the routed levels, and writes a
+manifest of each file's size, checksum, the commit that built it and the runs and checks that
+judged it. The manifest of the release run is committed as ``runs/handoff_manifest.txt``. The
+tile's views serve the top's flow, its sign-off and the flat timing of the top, and the top's
+views serve the chip.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -212,11 +214,13 @@ serve the flat timing of the top, and the top's views serve the chip.
    * - GDS
      - layout, the tile's merged into the top's
    * - LEF
-     - abstract with pins, supply pins and routing obstructions
+     - abstract with pins, supply pins and obstructions on every layer that the level uses,
+       open around each signal pin by one track pitch and over each supply pin's own shape;
+       the tile's M6 is also open in the express band's five gaps
    * - Liberty
-     - timing model at SS, TT and FF, each written in a session with only its corner loaded; the
-       tile's setup, hold and clock-to-output figures are tables over the slew at its clock pin
-       (10 to 80 ps) and at its other inputs (5 to 200 ps), the top's are figures at ideal slews
+     - timing model at SS, TT and FF, each written in a session with only its corner loaded;
+       setup, hold and clock-to-output are tables over the slew at the clock pin and at each
+       input, and clock-to-output also over the load at each output (section 6.2)
    * - netlist
      - the gate-level Verilog that sign-off judged, with the scan chains stitched
    * - SPEF
@@ -226,6 +230,111 @@ serve the flat timing of the top, and the top's views serve the chip.
 
 The power-virus IR report per rail and per power window, with the activity that it used, is
 ``runs/ir_report.rst``, written by ``make ir-report``.
+
+6.1 Loading the views
+---------------------
+
+The chip reads the LEF after the kit's technology LEF, and one Liberty view for each corner of
+its own timing, each in a scene or session with only that corner's cell libraries. The views
+carry no operating-condition scaling and are used only at their own corner, as the table below
+gives.
+
+.. list-table:: Corner of each check
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Check
+     - View
+     - Note
+   * - setup
+     - SS
+     - the block's setup and clock-to-output at 0.63 V, 100 C
+   * - hold
+     - FF, and SS
+     - the views were held to the routed level at both
+   * - power, typical timing
+     - TT
+     - not held to the routed level by ``check-views``
+
+The chip's SDC must apply its 5% early and late cell derates to the block's arcs, as a
+``set_timing_derate -cell_delay`` without objects does. Clock-to-output is written without a
+derate, so that the chip's derate gives it exactly the block's own, and setup and hold carry the
+block's 5% derates inside, since a cell derate does not reach a timing check. Each output has two
+clock-to-output arcs under complementary ``when`` conditions on the clock pin: one from the
+latest path, which the timer takes for setup, and one from the earliest, which it takes for
+hold. A timer that keeps only one arc from a pin to a pin must be given the latest for setup and
+the earliest for hold from the SS and FF views.
+
+``quadrant_id`` is a strap (interface specification, section 12). Its setup arcs count no clock
+insertion, so the chip must bound it as the block's constraints do, with ``set_max_delay 1666
+-ignore_clock_latency`` and no hold check. Timed as an ordinary input, its setup reads
+pessimistic by the clock insertion.
+
+6.2 Ranges and clock insertion
+------------------------------
+
+The tables span the ranges below. A slew outside them is extrapolated and has not been held to
+the routed level.
+
+.. list-table:: Ranges of the Liberty tables
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Table points
+     - Held to the routed level at
+   * - slew at ``clk`` and ``aclk``
+     - 5, 10, 40, 80, 160 and 320 ps
+     - 5 and 320 ps
+   * - slew at every other input
+     - 5, 40, 100, 200 and 320 ps
+     - 5 and 320 ps
+   * - load at each output, outside the block
+     - 1.44 to 92.16 fF, the table points of the driving cell
+     - 1 and 46 fF
+
+320 ps is the slew limit of the kit's cells. An output pin's own capacitance in the views is 0,
+so the load of the tables is the chip's net and its sinks alone. The views carry the clock
+insertion from each clock pin to the registers as ``min_clock_tree_path`` and
+``max_clock_tree_path`` at a clock slew of 10 ps; the chip's clock tree must allow for them
+when it balances the block against its own registers.
+
+The insertions below are those of views written by the scripts of release 1.2 (commit 82c5116)
+from the routed tile and top of release 1.1 (the build of daaa08b); the release run of release 1.2
+gives its own. The top's earliest ``clk`` path ends at the tile clock pins, whose registers lie a
+tile's insertion further in.
+
+.. list-table:: Clock insertion in the views, earliest and latest path, ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+   * - ``xbar_tile`` ``clk``
+     - 154.3, 213.5
+     - 115.5, 163.7
+     - 93.6, 135.9
+   * - ``xbar_top`` ``clk``
+     - 288.1, 541.1
+     - 223.6, 417.2
+     - 187.0, 346.3
+   * - ``xbar_top`` ``aclk``
+     - 486.5, 526.9
+     - 381.8, 411.2
+     - 321.1, 344.3
+
+6.3 Checks of the views
+-----------------------
+
+``make check-views`` times each port class of each level through its SS and FF view in a wrapper,
+and on the routed level's sign-off database, with the level's own constraints, at both ends of
+the ranges above: setup at SS, hold at SS and FF. A view may read at most 2 ps more slack than
+the routed level and at most 10 ps less (the Rumonge-XBAR specification, section 9.3). ``make
+check-lef`` holds each LEF to its routed database. ``make check-boundary`` holds the top's
+sign-off on the tile views to flat timing of the whole block, with the same bound. The results
+of the release run are in section 8.
 
 7 Scan shift set-up
 ===================
@@ -241,10 +350,19 @@ particular value during shift.
 8 Status
 ========
 
-Release 1.0 is commit 77f73d9, and both levels are signed off: the tile and the top give SIGNOFF
-PASS in the throughput and the transit power window, each judged with ``signoff run --release``
-on the build of ``make -j2 signoff``, and the project's own checks pass. The release record is
-``runs/release_1_0.rst``; its figures are the ones this document gives for the release. The
-views of section 6 were built from that run by ``make handoff``, and their manifest, with each
-file's checksum, is ``runs/handoff_manifest.txt``. The views themselves are not in the
-repository; ``make -j2 signoff`` and ``make handoff`` rebuild them from the release commit.
+Release 1.1 is the newest signed-off release: the tile and the top give SIGNOFF PASS in the
+throughput and the transit power window, each judged with ``signoff run --release`` on the build
+of ``make -j2 signoff``, and the project's own checks pass (``runs/release_1_1.rst``, section 10).
+The clock arrivals of section 5 are that run's. Its hand-off views, listed with their checksums in
+``runs/handoff_manifest.txt``, are the earlier kind: the top's Liberty views are figures at ideal
+slews without the top's derates, the tile's give clock-to-output from the latest path alone, and
+both LEFs block their own pins. On that build ``make check-views`` finds 109 of 138 rows out of
+its bound and ``make check-lef`` fails at both levels (``runs/release_1_2.rst``, section 1).
+
+The views that section 6 describes are those of release 1.2's scripts. Written from the routed
+tile and top of release 1.1, they pass ``make check-views`` in every one of 138 rows, the view
+reading -5.80 to +0.18 ps against the routed level, and their LEFs pass ``make check-lef``
+(``runs/release_1_2.rst``, section 2). Release 1.2's own release run, on a fresh clone of its
+commit, has not finished: its layouts, their sign-off and the views built from them are not yet
+judged, and ``runs/handoff_manifest.txt`` still lists release 1.1's views. The views themselves
+are not in the repository; ``make -j2 signoff`` and ``make handoff`` rebuild them from a commit.

@@ -95,7 +95,9 @@ record, from run 4's placement; ``trunk 6`` was routed and judged by sign-off's 
 signoff`` on a fresh clone (``runs/release_1_1.rst``); its figures are sign-off's, and the tile's
 equal those of the tile routed again with the slew margin of 45% in the trunk record.
 ``release 1.1 r2`` is the second release run, in section 9 of the same record. ``release 1.1 r3``
-is the third release run, in section 10, the build of daaa08b on which release 1.1 was signed off. Overflow is the global router's count of overflowing
+is the third release run, in section 10, the build of daaa08b on which release 1.1 was signed off.
+The views of release 1.2's scripts were judged on that build without a new layout
+(``runs/release_1_2.rst``, sections 1 to 3), so they add no row. Overflow is the global router's count of overflowing
 edges. The top's first two placements used a
 stand-in abstract of the tile, so their figures are
 estimates. Records are in ``runs/tile/`` and ``runs/top/``, and the project's own checks are

@@ -14,28 +14,41 @@ as one netlist. Each runs from ``scripts/checks.mk``, and each fails when it can
 
 The targets are listed in the table below. Outputs go to ``CHECK_OUT`` (``build/checks``).
 
-===================== ============================= ==================================================
-Target                Script                        Holds
-===================== ============================= ==================================================
-``check-reset-x``     ``scripts/reset_xcheck.sv``   no control output of ``xbar_top`` is X or Z from
-                                                    the last reset cycle to 48 cycles after release
-``check-scan-tile``   ``scripts/scan_shift.tcl``,   a pattern through each chain of the tile, delayed
-                      ``scripts/scan_shift.sv``     by its length and inverted by its parity
-``check-scan-top``    the same                      the same for the 36 chains of the top
-``check-slvt``        ``scripts/slvt_share.tcl``    at most 28% SLVT cells in the tile, in the top's
-                                                    own cells and over 8 tiles and the top
-``check-levels``      ``scripts/level_figures.tcl`` utilization, insertion delay and skew of each
-                                                    level at SS and FF, from its clock tree on
-``check-ir``          ``scripts/ir_sum.tcl``        tile plus top drop per rail, times 1.25, at most
-                                                    3%, and the tile's drop in the switch core
-``check-express``     ``scripts/check_express.py``  every express span that crosses a tile runs there
-                                                    on M6 inside the band, with its slew within 320 ps,
-                                                    from the table that the top's global route writes
-``check-flat``        ``scripts/flat_timing.tcl``   no negative slack on any path of the flat top with
-                                                    8 tiles, in both modes at SS and FF, the port
-                                                    budgets counted from the top's own registers
+===================== ================================= ====================================================
+Target                Script                            Holds
+===================== ================================= ====================================================
+``check-reset-x``     ``scripts/reset_xcheck.sv``       no control output of ``xbar_top`` is X or Z from
+                                                        the last reset cycle to 48 cycles after release
+``check-scan-tile``   ``scripts/scan_shift.tcl``,       a pattern through each chain of the tile, delayed
+                      ``scripts/scan_shift.sv``         by its length and inverted by its parity
+``check-scan-top``    the same                          the same for the 36 chains of the top
+``check-slvt``        ``scripts/slvt_share.tcl``        at most 28% SLVT cells in the tile, in the top's
+                                                        own cells and over 8 tiles and the top
+``check-levels``      ``scripts/level_figures.tcl``     utilization, insertion delay and skew of each
+                                                        level at SS and FF, from its clock tree on
+``check-ir``          ``scripts/ir_sum.tcl``            tile plus top drop per rail, times 1.25, at most
+                                                        3%, and the tile's drop in the switch core
+``check-express``     ``scripts/check_express.py``      every express span that crosses a tile runs there
+                                                        on M6 inside the band, with its slew within 320 ps,
+                                                        from the table that the top's global route writes
+``check-flat``        ``scripts/flat_timing.tcl``,      no negative slack on any path of the flat top with
+                      ``scripts/flat_load.tcl``         8 tiles, in both modes at SS and FF, the port
+                                                        budgets counted from the top's own registers
+``check-boundary``    ``scripts/boundary_timing.tcl``,  every path class across the tile boundary, timed
+                      ``scripts/boundary_table.tcl``    flat and on the top's sign-off database with the
+                                                        tile views, within 2 ps more and 10 ps less slack
+                                                        on the views, each worst path split into its parts
+``bench``             ``verif/xbar_strap_check.sv``     every bench run passes with the checker of the
+                                                        ``quadrant_id`` strap rule bound in
 ``check-own``         all of the above
-===================== ============================= ==================================================
+``check-views``       ``scripts/view_check.tcl``,       each port class of each level timed through its SS
+                      ``scripts/view_check.py``         and FF view and on the routed level, at 5 and
+                                                        320 ps and 1 and 46 fF, within the same bound; run
+                                                        by ``make handoff``
+``check-lef``         ``scripts/check_lef.tcl``         each level's LEF against its routed database: pins,
+                                                        edges, size, supplies and obstructions; run by
+                                                        ``make handoff``
+===================== ================================= ====================================================
 
 The variables that point a target at other inputs are these. Each database variable defaults to
 the level's newest stage database.

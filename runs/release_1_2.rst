@@ -1,0 +1,125 @@
+Release 1.2
+===========
+
+Release 1.2 changes the hand-off views of both levels and nothing in the
+layouts that a view does not call for. This record gives the runs that
+judged the views of release 1.1 and those of this release's scripts on the
+release 1.1 build (sections 1 to 3), and the release run on a fresh clone
+(sections 4 onwards). Releases 1.0 (77f73d9) and 1.1 (the commit that
+declares it, with the inputs of daaa08b) stay buildable from their commits.
+
+1 The views of release 1.1, judged
+----------------------------------
+
+The three new checks were first run on the build of release 1.1 (daaa08b),
+with its hand-off views, its routed databases and its sign-off runs.
+
+================== ======================================= =====================================
+Check              Result on release 1.1                   Cause
+================== ======================================= =====================================
+``check-views``    109 of 138 rows out of the bound        see below
+``check-lef``      tile 3 misses, top 4                    every pin of M4, M5 (tile also M6,
+                                                           top also M8 and M9) under an OBS
+                                                           rectangle: ``write_abstract_lef
+                                                           -bloat_occupied_layers`` blocks the
+                                                           whole layer
+``check-boundary`` 12 of 30 classes out of the bound       every class launched by a tile reads
+                                                           15 ps more hold slack at FF on the
+                                                           views than flat, and 30 ps at SS
+================== ======================================= =====================================
+
+The view check's worst rows per class on release 1.1, view less block:
+
+================================= ============ =========================================
+Class                             Worst        Where
+================================= ============ =========================================
+tile outputs (every class)        +43.4 ps     hold at SS, 320 ps and 46 fF
+tile outputs, setup               -28.3 ps     setup at SS, 320 ps and 46 fF
+tile inputs                       +12.5 ps     setup at SS at 320 ps, beyond the table
+top inputs, links, AXI, reset     +114.3 ps    setup at SS at 320 ps (views at ideal slews)
+top outputs                       +51.7 ps     hold at SS
+``quadrant_id``                   +563.3 ps    setup at SS
+================================= ============ =========================================
+
+2 Causes and fixes
+------------------
+
+The views were rewritten by ``flow/common/view_tables.tcl`` and judged
+again on the same build, each time with scratch views written by the new
+scripts from release 1.1's routed tile and top. The check's bound is 2 ps
+of optimism and 10 ps of pessimism (specification, section 9.3).
+
+======================================= ============================== =====================================
+Cause found                             Fix                            Rows out, after
+======================================= ============================== =====================================
+``write_timing_model`` gives            each output gets a second      tile: 8 of 66 (link inputs' setup
+clock-to-output from the latest path    arc, from the earliest path,   -14.6 ps, mask chain outputs
+only, and the tables stop at 80 and     under complementary ``when``   +14.8 and -15.2 ps at 46 fF, inject
+200 ps; hold through a tile output      conditions on the clock pin;   and eject outputs +3.6 and +2.8 ps
+reads 15 ps (FF) to 30 ps (SS) early    tables to 320 ps               at 46 fF)
+the model leaves out the block's wire   the outputs are timed on the   tile: 8 of 66 (mask chain outputs
+from its driver to the pin: 24.6 ps on  block at each load of the      -25.9 ps: the model's pin
+``cfg_out_data[47]`` at 1.44 fF         tables                         capacitance, 8.79 fF on that pin,
+                                                                       was added to every load)
+each output pin's capacitance is the    an output pin's capacitance    tile at SS: 2 of 44 (inject inputs'
+block's own net, which the timer adds   is 0; models under on-chip     hold +3.4 ps)
+to the tables' load; the models were    variation
+written without on-chip variation, so
+hold counted from the earliest capture
+clock
+the checks are the worst over several   setup takes the insertion of   tile: 0 of 66; top: 12 of 72
+registers, so the insertion behind a    its register from an ideal-    (top inputs into the tiles, hold
+check is only bounded                   clock model, hold the latest   -18.2 ps at SS, -11.3 ps at FF)
+                                        insertion
+the latest insertion is far beyond the  each input's entry at 10 ps    tile: 0 of 66 (-0.13 to +0.08 ps);
+tile pins' for the top's inputs         and 5 ps is the block's own    top: 0 of 72 (-5.80 to +0.18 ps)
+                                        derated timing, the rest of
+                                        its table moves with it
+``quadrant_id`` is bounded without      its setup comes from models    -5.80 ps, the pessimistic end of
+clock latency, and the setup arc        with ideal clocks              the top's rows
+counted the insertion as a credit
+======================================= ============================== =====================================
+
+The last runs were ``make check-views`` with ``VIEW_CHECK_SIGNOFF`` at a
+copy of release 1.1's sign-off runs whose Liberty lists name the new tile
+views, so that the top's routed database is timed on the same tile views
+that its own view was written with. The views were written by the scripts
+of commit 82c5116.
+
+The LEF obstructions are now the die less each signal pin grown by its
+layer's pitch and each supply pin's own shape, with the tile's M6 band gaps
+open (``flow/common/lef_obs.tcl``). ``check-lef`` passes on the LEFs that
+they give from release 1.1's databases: 1,180 pins of the tile and 4,953 of
+the top match, and no area lies open further than a pitch from a pin.
+
+3 Flat timing against the tile views
+------------------------------------
+
+``check-boundary`` times every class across the tile boundary flat and on
+the top's sign-off database with the tile views, and splits each worst flat
+path into its parts. On release 1.1, the hold at FF from tile 7's
+``g_output[2].flit[28]`` into the east end's queue read +4.78 ps flat and
++19.61 ps on the views. Its parts, view less flat:
+
+=================================== ============
+Part                                Difference
+=================================== ============
+tile clock-to-output, with the      +14.55 ps
+wire into the tile's clock pin
+trunk buffer before the tile pin    +0.69 ps
+top wire to the D pin               -0.37 ps
+library hold                        -0.04 ps
+CRPR (-20.53 ps on both sides)      0
+sum                                 +14.83 ps
+=================================== ============
+
+The clock-to-output part is the view's arc from the latest path: 166.66 ps
+with the early derate, against 153.66 ps from the tile's clock pin to its
+output flat and the 1.55 ps of wire that the view counts into the pin. No
+derate part remains: the top's 5% cell derate scales the view's arc as it
+scales the tile's cells flat. With the tile views of section 2 (before the
+last two fixes, which touch only the checks' tables), the same class reads
++5.87 ps against +4.78 ps flat, and every one of the 30 classes lies within
+the bound: the widest are -7.18 ps (setup at SS from the top's registers
+into the tiles) and +1.49 ps (hold at SS from a tile into the top's
+registers).

@@ -19,6 +19,17 @@ the release stay missed after three release runs: hold at global route (+6.4 ps 
 ps) and the top's cell figure (26,692 routed, under release 1.0's 28,132 but 1.2% over the 26,370
 that the cause record set); the target table below gives each figure.
 
+Release 1.2, which makes the hand-off views accurate and checks them against the routed levels,
+is in progress and not released. Its scripts write Liberty views of both levels with setup, hold
+and clock-to-output as tables over the slew at every input up to the slew limit and over the load
+at every output, clock-to-output from both the latest and the earliest path, and LEFs whose
+obstructions leave the pins open. Written from release 1.1's routed tile and top, those views pass
+the new view check (`make check-views`) in all 138 rows against the routed levels, the LEFs pass
+`make check-lef`, and flat timing and the top's sign-off on the tile views agree within the
+check's bound on every class across the tile boundary (`runs/release_1_2.rst`, sections 1 to 3).
+Release 1.1's own views fail those checks. The release run of 1.2 on a fresh clone of its commit
+has not finished, so no layout, sign-off figure or view of release 1.2 is judged yet.
+
 Release 1.0 is commit 77f73d9, signed off at both levels by the `signoff` command
 (`runs/release_1_0.rst`). The flat timing check, made since then to judge port paths too, fails on
 its build by up to 14 ps (see the weaknesses).
@@ -195,18 +206,32 @@ These were found by runs or by reading, and stay open:
   sign-off's. In the second release run, on views whose figures were scalars at ideal slews,
   flat timing read an input into a tile register at -6.0 ps of setup at SS where sign-off read the
   port paths into the tiles at +4.8 ps. The tile's views now give setup, hold and clock-to-output
-  as tables over the clock and data slew (`flow/tile/view_tables.tcl`); in release 1.1 flat timing
+  as tables over the clock and data slew (`flow/common/view_tables.tcl`); in release 1.1 flat timing
   reads input to register setup at +12.4 ps at SS and sign-off the worst port path into a tile at
-  +11.0 ps. The grid of the tables is 10 to 80 ps of clock slew and 5 to 200 ps of data slew;
-  outside it the timer extrapolates. Release 1.0 stands signed off by the `signoff` command only.
-- Flat timing reads a tile's output into a top register 14.8 ps worse in hold at FF than the top's
-  sign-off on the tile's views: tile 7's `g_output[2].flit[28]` into the east end's queue reads
-  +4.8 ps flat and +19.6 ps on the views in release 1.1 (`runs/release_1_1.rst`, section 10). The
-  views put the tile's derates back into setup and hold figures but not into clock-to-output; how
-  much of the difference that is was not measured. Both pass.
-- The top's own hand-off views (`flow/top/views.tcl`) are still written by `write_timing_model`
-  at ideal slews and without the top's derates, as the tile's were before release 1.1; the chip's
-  timing of the block's ports through them reads figures at ideal input edges.
+  +11.0 ps. The grid of release 1.1's tables is 10 to 80 ps of clock slew and 5 to 200 ps of data
+  slew; outside it the timer extrapolates (release 1.2's scripts go to 320 ps). Release 1.0 stands
+  signed off by the `signoff` command only.
+- In release 1.1, flat timing reads a tile's output into a top register 14.8 ps worse in hold at
+  FF than the top's sign-off on the tile's views: tile 7's `g_output[2].flit[28]` into the east
+  end's queue reads +4.8 ps flat and +19.6 ps on the views. `make check-boundary` splits it: 14.55
+  ps is the view's clock-to-output, taken from the latest path alone, and 0.69, -0.37 and -0.04 ps
+  the trunk buffer, the wire and the library hold (`runs/release_1_2.rst`, section 3). Release
+  1.1's top views are figures at ideal slews without the top's derates, and both levels' LEFs
+  block their own pins. Release 1.2's scripts fix all three, judged so far only on views written
+  from release 1.1's layouts.
+- The views' setup and hold at the first slews of their tables are the block's own derated
+  timing; elsewhere the tables keep the shape of the model writer's figures. Each figure is the
+  worst over the registers that an input reaches, and its derate counts the clock insertion of
+  the worst setup register from a model with ideal clocks, or the latest insertion for hold, so
+  away from the first slews the tables can read up to 10 ps pessimistic. The view check holds
+  them at both ends of the slew range only. The TT views are not held to the routed level.
+- Clock-to-output is given twice under complementary `when` conditions on the clock pin, which
+  OpenSTA keeps as two arcs. A timer that merges arcs between the same pins would read one of
+  them for both setup and hold (integration notes, section 6.1).
+- The sign-off's bench refuses a `bind` as a reach inside the design, so the strap checker of
+  `quadrant_id` runs only in `make bench` (and in `make check-own`), not in the sign-off's own
+  bench runs, and Icarus does not take the `bind`. A renamed `xbar_top` would drop the checker
+  without a warning.
 - The interface specification bounds an error bit's setting to 24 `clk` cycles, so the cycle in
   which an event meets a write of 1 to `ERROR` cannot be seen at the ports, and the bench sweeps
   every `aclk` edge instead.
@@ -233,8 +258,10 @@ KLayout. `make model` also needs rumur (Debian package `rumur`).
 | `make tile-signoff`, `make top-signoff` | the whole sign-off run of a level |
 | `make -j2 signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each in the throughput and in the transit power window, and the project's own checks; a level that fails does not stop the rest, and the target fails at the end |
 | `make top-eco` | the top's post-route stage: extraction, hold pads and a new detailed route, between `top-route` and `top-final` |
-| `make check-own` | the project's own checks (reset X, scan shift, SLVT, level figures, summed IR, flat timing, the placed top's floorplan and scan hops, the express spans) |
-| `make ir-report`, `make handoff` | from finished builds of commit `BUILD_COMMIT`: the power-virus IR report `runs/ir_report.rst`, and every hand-off view of both levels in `build/handoff` with its manifest |
+| `make check-own` | the project's own checks (reset X, scan shift, SLVT, level figures, summed IR, flat timing, the tile boundary, the placed top's floorplan and scan hops, the express spans, and every bench run with the strap checker) |
+| `make ir-report`, `make handoff` | from finished builds of commit `BUILD_COMMIT`: the power-virus IR report `runs/ir_report.rst`, and every hand-off view of both levels in `build/handoff`, held to the routed levels by `check-views` and `check-lef`, with its manifest |
+| `make check-views`, `make check-lef`, `make check-boundary` | the Liberty views at each port class, the LEFs, and flat timing against the top's sign-off on the tile views at each class across the tile boundary, each against the routed levels; `check-views-case`, `check-lef-case` and `check-boundary-case` run each on its bad input in `tests/cases/` |
+| `make check-strap-case` | the `quadrant_id` strap checker on a case that changes the strap with `rst_n` high |
 
 `build/` is made by the flow and is not part of the repository.
 
@@ -244,6 +271,7 @@ KLayout. `make model` also needs rumur (Debian package `rumur`).
 |---|---|
 | `rtl/` | SystemVerilog of the tile and the top |
 | `tb/` | self-checking testbench and its vectors |
+| `verif/` | checker bound into the design in the project's bench runs |
 | `model/` | Python reference model and Murphi ordering models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and Tcl hooks by level |
