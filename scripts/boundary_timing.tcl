@@ -65,18 +65,10 @@ if {$side eq "view"} {
     }
   }
 
-  set handle [open $sta_file]
-  set libs_line ""
-  foreach line [split [read $handle] \n] {
-    if {[string match "set ::so::libs *" $line]} {
-      set libs_line $line
-    }
+  source scripts/signoff_libs.tcl
+  if {[catch {signoff_libraries $sta_file} libs]} {
+    fail $libs
   }
-  close $handle
-  if {![regexp {^set ::so::libs (\[list .*\])$} $libs_line -> libs_words]} {
-    fail "$sta_file: no Liberty list"
-  }
-  set libs [subst $libs_words]
   if {![llength [lsearch -all -inline $libs *xbar_tile_*.lib]]} {
     fail "$sta_file lists no view of the tile"
   }

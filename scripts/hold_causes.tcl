@@ -34,18 +34,10 @@ set stem $out/[file rootname [file tail $odb_file]]_$corner
 # ----------------------------------------------------------------------------
 # Libraries of the sign-off run at this corner
 # ----------------------------------------------------------------------------
-set handle [open $sta_file]
-set libs_line ""
-foreach line [split [read $handle] \n] {
-  if {[string match "set ::so::libs *" $line]} {
-    set libs_line $line
-  }
+source scripts/signoff_libs.tcl
+if {[catch {signoff_libraries $sta_file} libs]} {
+  fail $libs
 }
-close $handle
-if {![regexp {^set ::so::libs (\[list .*\])$} $libs_line -> libs_words]} {
-  fail "$sta_file: no Liberty list"
-}
-set libs [subst $libs_words]
 set tile_lib ""
 foreach lib $libs {
   if {![file readable $lib]} {

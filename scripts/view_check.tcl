@@ -80,18 +80,10 @@ set checks [expr {$corner eq "SS" ? {setup max hold min} : {hold min}}]
 # ----------------------------------------------------------------------------
 # Libraries of the sign-off run
 # ----------------------------------------------------------------------------
-set handle [open $sta_file]
-set libs_line ""
-foreach line [split [read $handle] \n] {
-  if {[string match "set ::so::libs *" $line]} {
-    set libs_line $line
-  }
+source scripts/signoff_libs.tcl
+if {[catch {signoff_libraries $sta_file} libs]} {
+  fail $libs
 }
-close $handle
-if {![regexp {^set ::so::libs (\[list .*\])$} $libs_line -> libs_words]} {
-  fail "$sta_file: no Liberty list"
-}
-set libs [subst $libs_words]
 
 # The top's sign-off also loads the tile's view; the wrapper holds the
 # level's view alone, so every hand-off view is left out of its list.

@@ -90,50 +90,44 @@ set pair $out/model_c40_d100.lib
 set offset [expr {$timed - [formula $out/model_c10_d5.lib $out/model_ideal_d5.lib]}]
 set expected [expr {[formula $pair $out/model_ideal_d100.lib] + $offset}]
 
-# A design-free session reads the merged view back.
-set script $out/read_back.tcl
-set handle [open $script w]
-puts $handle [join [list \
-  "read_liberty $out/slew_pair.lib" \
-  "read_verilog $here/slew_pair.v" \
-  "link_design slew_pair_top" \
-  "create_clock -period 833 \[get_ports clk\]" \
-  "set_propagated_clock \[all_clocks\]" \
-  "set_input_delay 0 -clock clk \[get_ports a\]" \
-  "set_input_transition 100 \[get_ports a\]" \
-  "set_input_transition 40 \[get_ports clk\]" \
-  "report_checks -rise_to u/a -digits 3" \
-  "foreach side {min max} { report_checks -path_delay \$side -fall_to \[get_ports q2\] -unconstrained -digits 3 }"] \n]
-close $handle
-set report [exec sta -no_splash -exit $script]
-if {![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $report -> read]} {
-  fail "no library setup time in the read-back report"
+# A design-free session reads a merged view back at a clock and a data
+# slew, and returns its report and the library setup of a.
+proc read_back {view clock_slew data_slew {clock_tree propagated} {more {}}} {
+  set script $::out/read_back.tcl
+  set handle [open $script w]
+  puts $handle [join [list \
+    "read_liberty $view" \
+    "read_verilog $::here/slew_pair.v" \
+    "link_design slew_pair_top" \
+    "create_clock -period 833 \[get_ports clk\]" \
+    [expr {$clock_tree eq "propagated" ? "set_propagated_clock \[all_clocks\]" : ""}] \
+    "set_input_delay 0 -clock clk \[get_ports a\]" \
+    "set_input_transition $data_slew \[get_ports a\]" \
+    "set_input_transition $clock_slew \[get_ports clk\]" \
+    "report_checks -rise_to u/a -digits 3" \
+    {*}$more] \n]
+  close $handle
+  set report [exec sta -no_splash -exit $script]
+  if {![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $report -> read]} {
+    fail "no library setup time read back from [file tail $view] at $clock_slew and $data_slew ps"
+  }
+  return [list $report [expr {-$read}]]
 }
-if {abs(-$read - $expected) > 0.002} {
-  fail [format "setup read back %.3f ps, expected %.3f ps" [expr {-$read}] $expected]
+
+lassign [read_back $out/slew_pair.lib 40 100 propagated \
+  [list "foreach side {min max} { report_checks -path_delay \$side -fall_to \[get_ports q2\] -unconstrained -digits 3 }"]] \
+  report read
+if {abs($read - $expected) > 0.002} {
+  fail [format "setup read back %.3f ps, expected %.3f ps" $read $expected]
 }
-puts [format "setup at clock 40 ps, data 100 ps: %.3f ps read back, %.3f ps expected" [expr {-$read}] $expected]
+puts [format "setup at clock 40 ps, data 100 ps: %.3f ps read back, %.3f ps expected" $read $expected]
 
 # At clock slew 10 and data slew 5 the view reads the block's own setup.
-set handle [open $script w]
-puts $handle [join [list \
-  "read_liberty $out/slew_pair.lib" \
-  "read_verilog $here/slew_pair.v" \
-  "link_design slew_pair_top" \
-  "create_clock -period 833 \[get_ports clk\]" \
-  "set_propagated_clock \[all_clocks\]" \
-  "set_input_delay 0 -clock clk \[get_ports a\]" \
-  "set_input_transition 5 \[get_ports a\]" \
-  "set_input_transition 10 \[get_ports clk\]" \
-  "report_checks -rise_to u/a -digits 3"] \n]
-close $handle
-if {![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} [exec sta -no_splash -exit $script] -> read]} {
-  fail "no library setup time at clock 10 ps, data 5 ps"
+set read [lindex [read_back $out/slew_pair.lib 10 5] 1]
+if {abs($read - $timed) > 0.002} {
+  fail [format "setup at clock 10 ps, data 5 ps read back %.3f ps, the block's %.3f ps" $read $timed]
 }
-if {abs(-$read - $timed) > 0.002} {
-  fail [format "setup at clock 10 ps, data 5 ps read back %.3f ps, the block's %.3f ps" [expr {-$read}] $timed]
-}
-puts [format "setup at clock 10 ps, data 5 ps: %.3f ps read back, the block's own %.3f ps" [expr {-$read}] $timed]
+puts [format "setup at clock 10 ps, data 5 ps: %.3f ps read back, the block's own %.3f ps" $read $timed]
 
 set arcs [regexp -all -inline {(-?[0-9.]+)\s+[-0-9.]+ v u/q2 \(slew_pair\)} $report]
 if {[llength $arcs] != 4} {
@@ -151,26 +145,12 @@ if {[catch {view_tables::merge $static $clock_slews $data_slews 10 $out/static.l
   fail "merge with a static input stopped: $tally"
 }
 set static_expected [expr {1.05 * [scalar_after $out/static_ideal_d100.lib setup_rising]}]
-set handle [open $script w]
-puts $handle [join [list \
-  "read_liberty $out/static.lib" \
-  "read_verilog $here/slew_pair.v" \
-  "link_design slew_pair_top" \
-  "create_clock -period 833 \[get_ports clk\]" \
-  "set_input_delay 0 -clock clk \[get_ports a\]" \
-  "set_input_transition 100 \[get_ports a\]" \
-  "set_input_transition 40 \[get_ports clk\]" \
-  "report_checks -rise_to u/a -digits 3"] \n]
-close $handle
-set report [exec sta -no_splash -exit $script]
-if {![regexp {(-?[0-9.]+)\s+[-0-9.]+\s+library setup time} $report -> read]} {
-  fail "no library setup time for the static input"
-}
-if {abs(-$read - $static_expected) > 0.002} {
-  fail [format "static setup read back %.3f ps, expected %.3f ps" [expr {-$read}] $static_expected]
+set read [lindex [read_back $out/static.lib 40 100 ideal] 1]
+if {abs($read - $static_expected) > 0.002} {
+  fail [format "static setup read back %.3f ps, expected %.3f ps" $read $static_expected]
 }
 puts [format "static input at data 100 ps: %.3f ps read back, %.3f ps expected (%s)" \
-  [expr {-$read}] $static_expected $tally]
+  $read $static_expected $tally]
 
 # Bad input: one model of the grid is of another block.
 set bad $out/model_other.lib
