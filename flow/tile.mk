@@ -39,8 +39,7 @@ TILE_INPUTS_cts       := flow/tile/cts.mk flow/common/pre_cts.tcl \
 TILE_INPUTS_route     := flow/tile/route.mk flow/tile/pre_global_route.tcl
 TILE_INPUTS_final     := flow/tile/report_route.tcl flow/common/route_wires.tcl \
                          flow/common/picture.py
-TILE_INPUTS_abstract  := flow/tile/abstract.tcl flow/common/view_tables.tcl flow/common/view_sdc.tcl \
-                         flow/common/lef_obs.tcl
+TILE_INPUTS_abstract  := flow/tile/abstract.tcl flow/common/view_tables.tcl flow/common/view_sdc.tcl
 
 # A stage's checksum file is rewritten only when the content of its inputs
 # changes, and its stamp follows the checksum and the previous stage's stamp.

@@ -62,8 +62,7 @@ TOP_ROUTE_INPUTS := $(TOP_KEYS)/grt
 TOP_ECO_INPUTS   := $(TOP_KEYS)/route flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/hold_pads.tcl
 TOP_FINAL_INPUTS := $(TOP_KEYS)/eco flow/top/report_route.tcl flow/common/route_wires.tcl flow/common/picture.py \
   $(TOP_VIEWS)/xbar_tile.gds
-TOP_VIEW_INPUTS  := $(TOP_KEYS)/final flow/top/views.tcl flow/common/view_sdc.tcl flow/common/view_tables.tcl \
-  flow/common/lef_obs.tcl
+TOP_VIEW_INPUTS  := $(TOP_KEYS)/final flow/top/views.tcl flow/common/view_sdc.tcl flow/common/view_tables.tcl
 
 $(TOP_KEYS)/synth: top-always
 	$(call top-key,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))

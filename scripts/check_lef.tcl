@@ -334,16 +334,15 @@ puts "$level: signal pin shapes by edge: $sides_seen, $edge_misses edge misses"
 # ----------------------------------------------------------------------------
 # A routing layer is used when a wire or via of any net, regular or special,
 # has metal on it. On each used layer the LEF's OBS rectangles must lie
-# inside the die and leave the open area uncovered: the pin shapes of the
-# database on that layer and, on the tile's M6, the gaps that abstract.tcl
-# leaves for the top's express wires, which are the database's M6
-# obstructions taken across the die and must lie inside the express band.
-# Whatever is neither blocked nor open must lie within one routing pitch of
-# a pin shape of the layer (inside the shape grown by the layer's pitch on
-# every side) or inside a band gap, which is how lef_obs.tcl writes the OBS.
-# All of it is compared by area. Each covered shape gets a line of its own
-# after the layer's miss. A routing layer that is not used must carry no
-# OBS. Layers that do not route are not compared.
+# inside the die and block all of it, pins included, except on the tile's
+# M6 the gaps that abstract.tcl leaves for the top's express wires, which
+# are the database's M6 obstructions taken across the die, must lie inside
+# the express band and must stay open. The detailed router reaches a pin
+# under an obstruction of the whole layer, and found no access point for a
+# tile pin when the obstructions were opened around the pins, so a pin
+# under OBS is not a miss. All of it is compared by area. Each covered gap
+# gets a line of its own after the layer's miss. A routing layer that is
+# not used must carry no OBS. Layers that do not route are not compared.
 proc add_via_layers {via} {
   if {$via ne "NULL"} {
     dict set ::used [[$via getTopLayer] getName] 1
@@ -489,11 +488,6 @@ foreach layer [$tech getLayers] {
     continue
   }
   lappend blocked_layers $name
-  set pitch [$layer getPitch]
-  if {$pitch <= 0} {
-    miss "$name: the layer has no pitch"
-    continue
-  }
   if {![llength $rects]} {
     miss "$name: not blocked in the LEF, though the database has wires on it"
     continue
@@ -512,28 +506,26 @@ foreach layer [$tech getLayers] {
   if {$outside} {
     miss "$name: $outside OBS rectangles reach outside the die"
   }
-  set pieces [expr {[dict exists $open $name] ? [dict get $open $name] : {}}]
+  set pieces {}
+  if {[dict exists $open $name]} {
+    foreach piece [dict get $open $name] {
+      if {[lindex $piece 0] eq "band gap"} {
+        lappend pieces $piece
+      }
+    }
+  }
   set open_rects {}
-  set near_rects {}
   foreach piece $pieces {
     set inside [clip [lindex $piece 1]]
-    if {![llength $inside]} {
-      continue
-    }
-    lappend open_rects $inside
-    if {[lindex $piece 0] eq "band gap"} {
-      lappend near_rects $inside
-    } else {
-      lassign $inside x0 y0 x1 y1
-      lappend near_rects [clip [list [expr {$x0 - $pitch}] [expr {$y0 - $pitch}] [expr {$x1 + $pitch}] [expr {$y1 + $pitch}]]]
+    if {[llength $inside]} {
+      lappend open_rects $inside
     }
   }
   set blocked_area [union_area $clipped]
   set open_area    [union_area $open_rects]
   set both_area    [union_area [concat $clipped $open_rects]]
   set under [expr {$blocked_area + $open_area - $both_area}]
-  set bare  [expr {$die_area - $both_area}]
-  set far   [expr {$die_area - [union_area [concat $clipped $near_rects]]}]
+  set far   [expr {$die_area - [union_area [concat $clipped $open_rects]]}]
   if {$under > 0} {
     set names {}
     set count 0
@@ -559,17 +551,16 @@ foreach layer [$tech getLayers] {
     set listed [lmap {kind members} $kinds {
       expr {[llength $members] > 5 ? "$kind [join [lrange $members 0 4] {, }], ..." : [string trim "$kind [join $members {, }]"]}
     }]
-    miss [format "%s: OBS covers %d shapes that must stay open, %.3f um2: %s" $name $count \
+    miss [format "%s: OBS covers %d band gaps that must stay open, %.3f um2: %s" $name $count \
       [expr {double($under) / $dbu / $dbu}] [join $listed {; }]]
     puts [join $covered \n]
   }
   if {$far > 0} {
-    miss [format "%s: %.3f um2 of the die is neither blocked nor within %.3f um of a pin shape%s" $name \
-      [expr {double($far) / $dbu / $dbu}] [um $pitch] [expr {$level eq "tile" && $name eq "M6" ? " or in a band gap" : ""}]]
+    miss [format "%s: %.3f um2 of the die is not blocked%s" $name \
+      [expr {double($far) / $dbu / $dbu}] [expr {$level eq "tile" && $name eq "M6" ? " outside the band gaps" : ""}]]
   }
-  puts [format "%s: %-4s %4d OBS rectangles, %5d open shapes, %.3f um2 open under OBS, %.3f um2 unblocked, %.3f um2 of it beyond the pitch of %.3f um" \
-    $level $name [llength $rects] [llength $pieces] [expr {double($under) / $dbu / $dbu}] [expr {double($bare) / $dbu / $dbu}] \
-    [expr {double($far) / $dbu / $dbu}] [um $pitch]]
+  puts [format "%s: %-4s %4d OBS rectangles, %d open gaps, %.3f um2 of gaps under OBS, %.3f um2 neither blocked nor a gap" \
+    $level $name [llength $rects] [llength $pieces] [expr {double($under) / $dbu / $dbu}] [expr {double($far) / $dbu / $dbu}]]
 }
 puts "$level: routing layers with wires in the database: [join $blocked_layers { }]"
 
@@ -580,4 +571,4 @@ if {$misses} {
   puts "LEF CHECK FAIL: $level: misses $misses"
   exit 1
 }
-puts "LEF CHECK PASS: $level: [dict size $pins] PINs match the database, OBS on [join $blocked_layers { }] leaves them open"
+puts "LEF CHECK PASS: $level: [dict size $pins] PINs match the database, OBS blocks [join $blocked_layers { }]"

@@ -185,9 +185,8 @@ check-lef:
 	exit $$status
 
 # The bad input must fail on the moved pin's layer, shape and edge, on the
-# unblocked layer, on rst_n under an added OBS rectangle and on M2 left open
-# far from any pin. It must be made from a LEF that passes, so that rst_n is
-# the one pin covered on M5.
+# unblocked layer, on the band gaps under an M6 OBS over the whole die and
+# on M2 left open. It must be made from a LEF that passes.
 CHECK_LEF_CASE = $(CHECK_OUT)/lef-case
 
 check-lef-case:
@@ -200,9 +199,9 @@ check-lef-case:
 	grep -q '^tile miss: clk: shapes without a match, 1 in the LEF (first M4 .* and 1 in the database (first M5 ' $(CHECK_LEF_CASE)/tile.log
 	grep -qx 'tile miss: clk: on the west edge, wanted south' $(CHECK_LEF_CASE)/tile.log
 	grep -qx 'tile miss: M3: not blocked in the LEF, though the database has wires on it' $(CHECK_LEF_CASE)/tile.log
-	grep -q '^tile miss: M5: OBS covers 1 shapes that must stay open, .*: signal pins rst_n$$' $(CHECK_LEF_CASE)/tile.log
-	grep -q '^tile covered: M5 rst_n (' $(CHECK_LEF_CASE)/tile.log
-	grep -q '^tile miss: M2: .* um2 of the die is neither blocked nor within 0.036 um of a pin shape$$' $(CHECK_LEF_CASE)/tile.log
+	grep -q '^tile miss: M6: OBS covers 5 band gaps that must stay open, .*: express band gaps$$' $(CHECK_LEF_CASE)/tile.log
+	grep -q '^tile covered: M6 band gap (' $(CHECK_LEF_CASE)/tile.log
+	grep -q '^tile miss: M2: .* um2 of the die is not blocked$$' $(CHECK_LEF_CASE)/tile.log
 
 # ----------------------------------------------------------------------------
 # Power-virus IR report and hand-off views

@@ -69,15 +69,21 @@ utl::info FLW 943 [format "%s view: tables over clock slews {%s} and data slews 
 # ----------------------------------------------------------------------------
 # Physical view
 # ----------------------------------------------------------------------------
-# Every layer the tile uses is blocked, except around its pins and on M6
+# Every layer the tile uses is blocked whole, pins included, except on M6
 # between the straps inside the express band, which is left open for the
-# top's wires.
+# top's wires. The detailed router reaches a pin under an obstruction of
+# the whole layer; with the obstructions opened one pitch around each pin
+# it found no access point for tile 0's cfg_in_data[52] (DRT-0073) in the
+# top's global route of release 1.2's first release run.
 if {$view ne "ss"} {
   exit
 }
 set block [ord::get_db_block]
+set die   [$block getDieArea]
 set band_low  [ord::dbu_to_microns [[odb::dbIntProperty_find $block express_band_low] getValue]]
 set band_high [ord::dbu_to_microns [[odb::dbIntProperty_find $block express_band_high] getValue]]
+set die_width  [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
 
 set open_gaps {}
 foreach obstruction [$block getObstructions] {
@@ -93,7 +99,41 @@ foreach obstruction [$block getObstructions] {
 
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/xbar_tile_full.lef
 
-source [file join [file dirname [info script]] .. common lef_obs.tcl]
-utl::info FLW 951 [lef_obs::write $::env(RESULTS_DIR)/xbar_tile_full.lef $views/xbar_tile.lef $open_gaps]
+set m6_rects {}
+set y 0.0
+foreach gap $open_gaps {
+  lassign $gap low high
+  lappend m6_rects [format "      RECT 0 %.3f %.3f %.3f ;" $y $die_width $low]
+  set y $high
+}
+lappend m6_rects [format "      RECT 0 %.3f %.3f %.3f ;" $y $die_width $die_height]
+
+set handle [open $::env(RESULTS_DIR)/xbar_tile_full.lef]
+set text [read $handle]
+close $handle
+set output {}
+set in_obs 0
+set layer ""
+foreach line [split $text \n] {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+  }
+  if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    lappend output $line
+    if {$layer eq "M6"} {
+      lappend output {*}$m6_rects
+    }
+    continue
+  }
+  if {$in_obs && $layer eq "M6" && [regexp {^\s*RECT} $line]} {
+    continue
+  }
+  lappend output $line
+}
+set handle [open $views/xbar_tile.lef w]
+puts -nonewline $handle [join $output \n]
+close $handle
 
 utl::info FLW 940 "Views written to $views, M6 open in [llength $open_gaps] gaps of the band $band_low to $band_high um"

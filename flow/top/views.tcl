@@ -39,6 +39,4 @@ utl::info FLW 889 [format "%s view: tables over clock slews {%s} and data slews 
 
 if {$view eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/xbar_top.lef
-  source [file join [file dirname [info script]] .. common lef_obs.tcl]
-  utl::info FLW 890 [lef_obs::write $views/xbar_top.lef $views/xbar_top.lef]
 }

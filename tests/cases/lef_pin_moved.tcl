@@ -1,13 +1,14 @@
 # ============================================================================
 # lef_pin_moved.tcl
-# Bad input: tile LEF with clk moved, M3 open, rst_n blocked
+# Bad input: tile LEF with clk moved, M3 open, M6 gaps blocked
 # ============================================================================
 
 # Run with tclsh: lef_pin_moved.tcl INPUT OUTPUT. It writes a copy of the
 # tile's LEF in which clk has left its M5 pin on the south edge for an M4
-# pin halfway up the west edge, the OBS of M3 is gone, an OBS rectangle
-# lies on rst_n's shape, and the OBS of M2 leaves the top 1 um of the die
-# open. check_lef.tcl must fail on the copy with a line for each of the five.
+# pin halfway up the west edge, the OBS of M3 is gone, the OBS of M6 covers
+# the whole die, express band gaps included, and the OBS of M2 leaves the top
+# 1 um of the die open. check_lef.tcl must fail on the copy with a line for
+# each of the five.
 lassign $argv input output
 set handle [open $input]
 set lines [split [read $handle] \n]
@@ -15,11 +16,6 @@ close $handle
 
 regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} [join $lines \n] -> width height
 set middle [format %.3f [expr {round($height / 2.0 / 0.048) * 0.048}]]
-
-# rst_n shape
-set cover_layer ""
-set cover_rect ""
-regexp {PIN rst_n\n.*?LAYER\s+(\S+)\s*;\s*\n\s*RECT\s+([^;]+?)\s*;} [join $lines \n] -> cover_layer cover_rect
 
 set output_lines {}
 set in_clk 0
@@ -52,17 +48,20 @@ foreach line $lines {
     continue
   }
 
-  # M3 obstruction dropped, rst_n covered, M2 short of the top
+  # M3 obstruction dropped, M6 whole, M2 short of the top
   if {$in_obs && [regexp {^LAYER\s+(\S+)} $text -> layer]} {
     if {$layer eq "M3"} {
       incr dropped
       continue
     }
-    if {$layer eq $cover_layer} {
-      lappend output_lines $line "     RECT  $cover_rect ;"
+    if {$layer eq "M6"} {
+      lappend output_lines $line [format "     RECT  0 0 %s %s ;" $width $height]
       incr covered
       continue
     }
+  }
+  if {$in_obs && $layer eq "M6" && [regexp {^RECT\s} $text]} {
+    continue
   }
   if {$in_obs && $layer eq "M3" && [regexp {^RECT\s} $text]} {
     continue
@@ -78,12 +77,12 @@ foreach line $lines {
 }
 
 if {$moved != 1 || $dropped != 1 || $covered != 1 || $shortened < 1} {
-  puts stderr "lef_pin_moved: $moved clk shapes moved, $dropped M3 OBS groups dropped, $covered rst_n shapes\
-    covered and $shortened M2 OBS rectangles replaced, wanted one each and at least one"
+  puts stderr "lef_pin_moved: $moved clk shapes moved, $dropped M3 OBS groups dropped, $covered M6 OBS groups\
+    made whole and $shortened M2 OBS rectangles replaced, wanted one each and at least one"
   exit 1
 }
 set handle [open $output w]
 puts -nonewline $handle [join $output_lines \n]
 close $handle
 puts "lef_pin_moved: clk moved to M4 on the west edge at $middle um, M3 OBS dropped,\
-  $cover_layer OBS on rst_n at $cover_rect, M2 OBS open above [expr {$height - 1.0}] um, written to $output"
+  M6 OBS over the whole die, M2 OBS open above [expr {$height - 1.0}] um, written to $output"
