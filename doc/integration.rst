@@ -214,9 +214,9 @@ views serve the chip.
    * - GDS
      - layout, the tile's merged into the top's
    * - LEF
-     - abstract with pins, supply pins and obstructions on every layer that the level uses,
-       open around each signal pin by one track pitch and over each supply pin's own shape;
-       the tile's M6 is also open in the express band's five gaps
+     - abstract with pins, supply pins and an obstruction over the whole die on every layer
+       that the level uses, pins included, as OpenROAD's detailed router reaches them; the
+       tile's M6 is open in the express band's five gaps
    * - Liberty
      - timing model at SS, TT and FF, each written in a session with only its corner loaded;
        setup, hold and clock-to-output are tables over the slew at the clock pin and at each
@@ -355,14 +355,13 @@ throughput and the transit power window, each judged with ``signoff run --releas
 of ``make -j2 signoff``, and the project's own checks pass (``runs/release_1_1.rst``, section 10).
 The clock arrivals of section 5 are that run's. Its hand-off views, listed with their checksums in
 ``runs/handoff_manifest.txt``, are the earlier kind: the top's Liberty views are figures at ideal
-slews without the top's derates, the tile's give clock-to-output from the latest path alone, and
-both LEFs block their own pins. On that build ``make check-views`` finds 109 of 138 rows out of
-its bound and ``make check-lef`` fails at both levels (``runs/release_1_2.rst``, section 1).
+slews without the top's derates, and the tile's give clock-to-output from the latest path alone.
+On that build ``make check-views`` finds 109 of 138 rows out of its bound; its LEFs pass ``make
+check-lef`` (``runs/release_1_2.rst``, section 1).
 
 The views that section 6 describes are those of release 1.2's scripts. Written from the routed
 tile and top of release 1.1, they pass ``make check-views`` in every one of 138 rows, the view
-reading -5.80 to +0.18 ps against the routed level, and their LEFs pass ``make check-lef``
-(``runs/release_1_2.rst``, section 2). Release 1.2's own release run, on a fresh clone of its
+reading -5.80 to +0.18 ps against the routed level (``runs/release_1_2.rst``, section 2). Release 1.2's own release run, on a fresh clone of its
 commit, has not finished: its layouts, their sign-off and the views built from them are not yet
 judged, and ``runs/handoff_manifest.txt`` still lists release 1.1's views. The views themselves
 are not in the repository; ``make -j2 signoff`` and ``make handoff`` rebuild them from a commit.

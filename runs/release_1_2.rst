@@ -5,7 +5,7 @@ Release 1.2 changes the hand-off views of both levels and nothing in the
 layouts that a view does not call for. This record gives the runs that
 judged the views of release 1.1 and those of this release's scripts on the
 release 1.1 build (sections 1 to 3), and the release run on a fresh clone
-(sections 4 onwards). Releases 1.0 (77f73d9) and 1.1 (the commit that
+(section 4). Releases 1.0 (77f73d9) and 1.1 (the commit that
 declares it, with the inputs of daaa08b) stay buildable from their commits.
 
 1 The views of release 1.1, judged
@@ -18,11 +18,10 @@ with its hand-off views, its routed databases and its sign-off runs.
 Check              Result on release 1.1                   Cause
 ================== ======================================= =====================================
 ``check-views``    109 of 138 rows out of the bound        see below
-``check-lef``      tile 3 misses, top 4                    every pin of M4, M5 (tile also M6,
-                                                           top also M8 and M9) under an OBS
-                                                           rectangle: ``write_abstract_lef
-                                                           -bloat_occupied_layers`` blocks the
-                                                           whole layer
+``check-lef``      tile 3 misses, top 4, with the rule     every pin of M4, M5 (tile also M6,
+                   first written: no pin under OBS         top also M8 and M9) under OBS; the
+                                                           rule was changed (section 4), and
+                                                           the final check passes
 ``check-boundary`` 12 of 30 classes out of the bound       every class launched by a tile reads
                                                            15 ps more hold slack at FF on the
                                                            views than flat, and 30 ps at SS
@@ -86,11 +85,10 @@ views, so that the top's routed database is timed on the same tile views
 that its own view was written with. The views were written by the scripts
 of commit 82c5116.
 
-The LEF obstructions are now the die less each signal pin grown by its
-layer's pitch and each supply pin's own shape, with the tile's M6 band gaps
-open (``flow/common/lef_obs.tcl``). ``check-lef`` passes on the LEFs that
-they give from release 1.1's databases: 1,180 pins of the tile and 4,953 of
-the top match, and no area lies open further than a pitch from a pin.
+The LEFs were written with their obstructions opened around the pins
+(each signal pin grown by its layer's pitch, each supply pin's own shape),
+and passed the check's first rule on release 1.1's databases. The release
+run showed that the detailed router cannot use them (section 4).
 
 3 Flat timing against the tile views
 ------------------------------------
@@ -123,3 +121,40 @@ last two fixes, which touch only the checks' tables), the same class reads
 the bound: the widest are -7.18 ps (setup at SS from the top's registers
 into the tiles) and +1.49 ps (hold at SS from a tile into the top's
 registers).
+
+4 The release run
+-----------------
+
+The run began at 02:18 on 2026-12-23 with ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 82c5116, with ``build/``
+a link to an empty folder and HOME an empty folder.
+
+============================== ============ =========== ======================================
+Part                           Start        End         Result
+============================== ============ =========== ======================================
+tile, synthesis to views       02:18        03:22       views as in section 2
+tile sign-off, both windows    03:22        03:44       SIGNOFF PASS (26 passed; 27 in the
+                                                        transit window); setup +4.6 ps at SS,
+                                                        hold +11.5 ps at FF, as in release 1.1
+top, synthesis to the tree     02:18        03:32       floorplan from 03:22, after the tile
+top global route               03:32        03:32       stopped: DRT-0073, no access point
+                                                        for g_tile[0].u_tile/cfg_in_data[52]
+============================== ============ =========== ======================================
+
+The tile's sign-off figures equal release 1.1's, since none of its stages'
+inputs changed. The top stopped at its first step that reads the tile's pins for
+routing. Pin access alone on the run's 4_cts.odb, with the tile master's
+M4 and M5 obstructions rewritten in the session, stopped on the same pin
+with the pins opened by one pitch, by two pitches, and by one pitch with M5
+opened over the M4 pins as well; with each layer blocked whole, as in
+release 1.1, it completed all 3,446 pins. Commit 8f3671c went back to
+whole-layer obstructions and changed ``check-lef`` to that rule (every used
+layer blocked over the whole die, pins under it allowed, the tile's M6 gaps
+inside the band and open), which passes on release 1.1's LEFs. The own
+checks that ``make signoff`` ran after the stop failed for want of a routed
+top, and the tile's ``--release`` run was stopped.
+
+At 04:00 the same clone was moved to 8f3671c and ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` ran again. By the stages' content keys the tile
+reran its views and sign-off and the top reran from its floorplan; the
+tile's synthesis to final stage and the top's synthesis were kept.

@@ -22,13 +22,14 @@ that the cause record set); the target table below gives each figure.
 Release 1.2, which makes the hand-off views accurate and checks them against the routed levels,
 is in progress and not released. Its scripts write Liberty views of both levels with setup, hold
 and clock-to-output as tables over the slew at every input up to the slew limit and over the load
-at every output, clock-to-output from both the latest and the earliest path, and LEFs whose
-obstructions leave the pins open. Written from release 1.1's routed tile and top, those views pass
-the new view check (`make check-views`) in all 138 rows against the routed levels, the LEFs pass
-`make check-lef`, and flat timing and the top's sign-off on the tile views agree within the
-check's bound on every class across the tile boundary (`runs/release_1_2.rst`, sections 1 to 3).
-Release 1.1's own views fail those checks. The release run of 1.2 on a fresh clone of its commit
-has not finished, so no layout, sign-off figure or view of release 1.2 is judged yet.
+at every output, and clock-to-output from both the latest and the earliest path. Written from
+release 1.1's routed tile and top, those views pass the new view check (`make check-views`) in all
+138 rows against the routed levels, where release 1.1's own views fail 109, and flat timing and the
+top's sign-off on the tile views agree within the check's bound on every class across the tile
+boundary (`runs/release_1_2.rst`, sections 1 to 3). The LEFs stay as in release 1.1 and pass the
+new `make check-lef`: LEFs with the obstructions opened around the pins stopped the top's global
+route (DRT-0073). The release run of 1.2 on a fresh clone has not finished, so no layout, sign-off
+figure or view of release 1.2 is judged yet.
 
 Release 1.0 is commit 77f73d9, signed off at both levels by the `signoff` command
 (`runs/release_1_0.rst`). The flat timing check, made since then to judge port paths too, fails on
@@ -216,9 +217,13 @@ These were found by runs or by reading, and stay open:
   end's queue reads +4.8 ps flat and +19.6 ps on the views. `make check-boundary` splits it: 14.55
   ps is the view's clock-to-output, taken from the latest path alone, and 0.69, -0.37 and -0.04 ps
   the trunk buffer, the wire and the library hold (`runs/release_1_2.rst`, section 3). Release
-  1.1's top views are figures at ideal slews without the top's derates, and both levels' LEFs
-  block their own pins. Release 1.2's scripts fix all three, judged so far only on views written
-  from release 1.1's layouts.
+  1.1's top views are figures at ideal slews without the top's derates. Release 1.2's scripts fix
+  both, judged so far only on views written from release 1.1's layouts.
+- Both levels' LEFs block every layer that the level uses over the whole die, pins included, as
+  OpenROAD's `write_abstract_lef -bloat_occupied_layers` writes them. The detailed router reaches
+  the pins so; opened one or two pitches around each pin, the tile's LEF left tile 0's
+  `cfg_in_data[52]` with no access point (DRT-0073), and why was not found. A tool that reads an
+  obstruction over a pin as a blockage of it cannot route to these LEFs.
 - The views' setup and hold at the first slews of their tables are the block's own derated
   timing; elsewhere the tables keep the shape of the model writer's figures. Each figure is the
   worst over the registers that an input reaches, and its derate counts the clock insertion of
