@@ -158,3 +158,35 @@ At 04:00 the same clone was moved to 8f3671c and ``make -j2 signoff
 SIGNOFF_FLAGS=--record`` ran again. By the stages' content keys the tile
 reran its views and sign-off and the top reran from its floorplan; the
 tile's synthesis to final stage and the top's synthesis were kept.
+
+The top's global route on the release 1.2 tile views, against release 1.1's
+third release run, by the flow's own figures:
+
+================================== ================== ==================
+Figure                             Release 1.2 run    Release 1.1 run 3
+================================== ================== ==================
+setup before repair                -145.6 ps          -76.4 ps
+hold before repair                 -5.2 ps            -6.8 ps
+hold pads, by round                57, 4, 1, 1        234, 14, 0
+endpoints left under the margin    7                  23
+overflowing edges                  0                  0
+setup after repair                 +0.4 ps            +0.1 ps
+hold after repair                  +8.0 ps            +3.8 ps
+================================== ================== ==================
+
+The new tile views thus change what the top's flow repairs: setup before
+repair reads 69 ps worse, and the global route puts in 63 hold pads in
+place of 248, leaving 7 endpoints under their margin. Hold at global route, +8.0 ps,
+is still short of the 13 ps target, and closer than release 1.1's +3.8 ps.
+
+The top's detailed route (04:28 to 04:55) ended with 0 violations. The ECO
+stage then put in 41 hold pads over four rounds (release 1.1 run 3: 90), none
+stepped down, and routed the 74 nets of the changed cells again. That route
+kept 48 violations after its passes, on which the stage routes every signal
+net again, as it did in release 1.1 run 3; one pin of an untouched net
+(``u_west_end/u_skid/g_entry[5].data[71]``, SE) found no access point on the
+way. The session ended during that route, so the top's ECO stage, final
+stage, views and sign-off, the own checks, the ``--release`` runs and ``make
+handoff`` of release 1.2 have not run. The clone and its build are kept in
+the machine's cache; ``make -j2 signoff`` in them continues from the ECO
+stage by content keys.

@@ -29,7 +29,9 @@ top's sign-off on the tile views agree within the check's bound on every class a
 boundary (`runs/release_1_2.rst`, sections 1 to 3). The LEFs stay as in release 1.1 and pass the
 new `make check-lef`: LEFs with the obstructions opened around the pins stopped the top's global
 route (DRT-0073). The release run of 1.2 on a fresh clone has not finished, so no layout, sign-off
-figure or view of release 1.2 is judged yet.
+figure or view of release 1.2 is judged yet: the tile has passed sign-off in both windows with
+release 1.1's figures, and the top, on the new tile views, reached its ECO stage with global route
+hold at +8.0 ps (1.1: +3.8 ps) and 41 ECO hold pads (1.1: 90) (`runs/release_1_2.rst`, section 4).
 
 Release 1.0 is commit 77f73d9, signed off at both levels by the `signoff` command
 (`runs/release_1_0.rst`). The flat timing check, made since then to judge port paths too, fails on
