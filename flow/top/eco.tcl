@@ -348,9 +348,9 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 # access point next to the new cells (DRT-1231), as it did in run 3 of the
 # trunk record. The net of the pin that the log names then loses its wires
 # too, and the route starts again, up to five times. A route of the changed
-# nets that ends with violations is done again for the nets that the
-# violations name, and if that still leaves any, for every signal net but
-# the trunk's.
+# nets that ends with violations takes out the pads on the nets that the
+# violations name and routes those nets again, and if that still leaves
+# any, every signal net but the trunk's is routed again.
 proc pin_without_access {} {
   set handle [open $::env(LOG_DIR)/5_4_eco.log]
   set text [read $handle]
@@ -378,8 +378,16 @@ for {set attempt 0} {$attempt < 5} {incr attempt} {
   utl::warn FLW 986 "ECO: [[$iterm getNet] getName] is routed again, its pin $name found no access point"
   destroy_wires [list [$iterm getNet]]
 }
-# Violations left after that route: the nets that the router's report
-# names lose their wires and are routed again, once.
+# Violations left after that route: each pad of this stage whose input or
+# output net the router's report names is taken out again, its loads back
+# on its input net, and the nets that the report names are routed again on
+# new global routes, once. In release 1.2's release run the route of the
+# changed nets and that of every net on the kept guides both ended with the
+# same 7 violations, each between the net of a pad (u_axi_regs/_0549_,
+# u_west_end/_0079_, net4038) and an unchanged net beside it, where the
+# route stage's database had none: an endpoint whose pad cannot be routed
+# keeps the hold that it had before this stage, which the stage's report
+# after the repair counts.
 proc reported_nets {} {
   set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
   set text [read $handle]
@@ -388,15 +396,51 @@ proc reported_nets {} {
   foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
     set net [[ord::get_db_block] findNet $name]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets $name $net
+      dict set nets $name 1
     }
   }
-  return [dict values $nets]
+  return [dict keys $nets]
 }
 if {!$clean && [file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
   set named [reported_nets]
-  utl::warn FLW 891 "ECO: [detailed_route_num_drvs] violations left, the [llength $named] nets that they name are routed again"
-  destroy_wires $named
+  global_route -start_incremental
+  set removed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] || ![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL"
+        || ([$in_net getName] ni $named && [$out_net getName] ni $named)} {
+      continue
+    }
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    lappend removed $name
+    if {[$in_net getName] ni $named} {
+      lappend named [$in_net getName]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  set nets {}
+  foreach name $named {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  utl::warn FLW 891 "ECO: [detailed_route_num_drvs] violations left; [llength $removed] pads taken out again ([join $removed {, }]), [llength $nets] nets routed again"
+  destroy_wires $nets
   if {![catch {detailed_route {*}$route_args}]} {
     set clean [expr {[detailed_route_num_drvs] == 0}]
   }
