@@ -185,8 +185,71 @@ stepped down, and routed the 74 nets of the changed cells again. That route
 kept 48 violations after its passes, on which the stage routes every signal
 net again, as it did in release 1.1 run 3; one pin of an untouched net
 (``u_west_end/u_skid/g_entry[5].data[71]``, SE) found no access point on the
-way. The session ended during that route, so the top's ECO stage, final
-stage, views and sign-off, the own checks, the ``--release`` runs and ``make
-handoff`` of release 1.2 have not run. The clone and its build are kept in
-the machine's cache; ``make -j2 signoff`` in them continues from the ECO
-stage by content keys.
+way.
+
+At the session's end (05:50) the route of every signal net was in its
+second pass. It ran on in the next session from 06:00, when the same clone
+moved to commit 2584294 (records only since 8f3671c) and ``make -j2
+signoff`` ran again from the ECO stage by content keys; it ended at 07:04
+with the same 48 violations as the route of the changed nets, after 20
+passes:
+
+=========================================== ======= ==================================
+Violations left by the ECO stage's routes   Count   Where
+=========================================== ======= ==================================
+spacing of a clk or aclk trunk net to a      37      beside the trunk buffers' pins in
+VDD or VSS rail on M2                                the south margin, y 1.0 to 3.0 um
+spacing or short of a trunk net to a         4       the same rows
+balance buffer, or on M1
+shorts and end-of-line keep-outs between     7       west end (skid buffer, express
+other nets, M3 and M4                                FIFO), AXI4-Lite registers
+=========================================== ======= ==================================
+
+The trunk buffers' wires were the same in the route stage's database and
+the ECO stage's (read with odb from both): on ``clk_trunk_pin_0_0_net_0``
+a pin-access via stands 0.027 um from the VDD rail, where the trunk's
+double spacing asks 0.036 um and the kit's rule 0.018 um. The route stage's
+detailed route made that via and ended with no violation; read back in the
+ECO stage, the router counted it, and no pass moved it. Release 1.1's ECO
+stage had moved the same via by one track (147.753 to 147.789 um), which
+this layout did not allow. Commit 89eab39 takes the double spacing off the
+trunk's nets for the ECO stage only, so that their routed wires stay as
+they are and are judged at the kit's spacing, keeps their wires in the
+stage's route of every net, and routes again the nets that the router's
+report names before it routes every net. The make was stopped at about 07:15,
+during the final stage of the 48-violation database, and the clone moved
+to 89eab39.
+
+From 07:17 the ECO stage ran again on 89eab39, beside the tile's
+``--release`` runs (SIGNOFF PASS in both windows, 27 passed each). Its
+route of the changed nets went from 41 violations after the first pass to
+7 after the fourth, and kept those 7 to its last pass: the 37 spacing
+misses to the rails and the 4 others at the trunk were gone. The 7 were
+the same shorts and end-of-line misses as before, at the same places:
+
+============================================== ==============================
+Nets                                            Pad of this stage on the first
+============================================== ==============================
+``u_axi_regs/_0549_`` and the root net of the   ``hold_pad_4``
+aclk register tree, a short on M3
+``u_west_end/_0079_`` and ``u_west_end/_0075_``  ``hold_pad_19``
+(unchanged), two shorts on M4
+``net4038`` and a net of the west end's skid     ``hold_pad_20``, ``_37`` and
+buffer (unchanged), a short and three            ``_39``
+end-of-line misses on M3
+============================================== ==============================
+
+The global guides were read for two of the pairs. The skid buffer's padded
+net now runs its M3 in the same column of routing cells as the unchanged
+net over 1.7 um, where the route stage's guide had kept it one column
+over. The west end's pair shared one row of M4 cells over about 8 um in
+the route stage's guides as well as in the stage's, so their guides alone
+do not explain that pair. The routes of the
+same nets on their old guides, by 89eab39's step, began with 20
+violations after the first pass, and the make was stopped at 08:15.
+Commit 95e9922 takes out the pads on the nets that the violations name
+instead, puts their loads back on the pads' input nets and routes those
+nets again on new global routes; the endpoints behind those pads keep the
+hold that they had before the stage. The clone moved to 95e9922 at 08:16,
+and the tile's ``--release`` runs were started again at that commit beside
+the make.
