@@ -147,6 +147,40 @@ utl::info FLW 995 "ECO slew: $upsized drivers upsized, [dict size $left] left at
 # to four rounds on the same extraction.
 source [file join [file dirname [info script]] hold_pads.tcl]
 
+# No pad goes on a load of the nets below, whose wires stay as the route
+# stage made them. In release 1.2's release run, with pads on them, the
+# routes of this stage kept 7 shorts and end-of-line misses between these
+# nets and unchanged nets beside them: in the route of the changed nets, in
+# that of every net on the kept guides, and again with the pads taken out
+# and the nets routed on new global routes (commit 95e9922), each time at
+# the same places, where the route stage's wires had none. Why the router
+# could not route them again was not found. Their endpoints keep the hold
+# that they have before this stage (the stage's report after the repair
+# counts them), and the stage names them.
+set ::eco_unpadded_nets {u_axi_regs/_0549_ u_west_end/_0079_ net4038}
+rename hold_misses hold_misses_all
+proc hold_misses {margin port_margin what} {
+  set kept {}
+  foreach miss [hold_misses_all $margin $port_margin $what] {
+    if {$what eq "endpoint"} {
+      set pin [get_full_name $miss]
+      set iterm [sta::sta_to_db_pin $miss]
+    } else {
+      # The timer's names carry no escapes; the database's do.
+      set pin [lindex $miss end]
+      set iterm [[ord::get_db_block] findITerm [string map {\[ \\\[ \] \\\]} $pin]]
+    }
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"
+        && [[$iterm getNet] getName] in $::eco_unpadded_nets} {
+      dict set ::eco_unpadded_endpoints $pin 1
+      continue
+    }
+    lappend kept $miss
+  }
+  return $kept
+}
+set ::eco_unpadded_endpoints {}
+
 # An endpoint without the setup for a pad in front of it may still take
 # one further up its hold path, in front of an input pin that keeps the
 # setup. In trial run 6 of the trunk rebuild record two error bits of the
@@ -269,6 +303,7 @@ dict for {name state} $cells_after {
   }
 }
 utl::info FLW 990 "ECO: $changed_cells cells added, resized or moved"
+utl::info FLW 891 "ECO: [dict size $::eco_unpadded_endpoints] endpoints under their margin left without a pad on the nets [join $::eco_unpadded_nets {, }]: [join [dict keys $::eco_unpadded_endpoints] {, }]"
 
 # ----------------------------------------------------------------------------
 # Route
@@ -348,9 +383,8 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 # access point next to the new cells (DRT-1231), as it did in run 3 of the
 # trunk record. The net of the pin that the log names then loses its wires
 # too, and the route starts again, up to five times. A route of the changed
-# nets that ends with violations takes out the pads on the nets that the
-# violations name and routes those nets again, and if that still leaves
-# any, every signal net but the trunk's is routed again.
+# nets that ends with violations is done again with every signal net but
+# the trunk's.
 proc pin_without_access {} {
   set handle [open $::env(LOG_DIR)/5_4_eco.log]
   set text [read $handle]
@@ -377,73 +411,6 @@ for {set attempt 0} {$attempt < 5} {incr attempt} {
   }
   utl::warn FLW 986 "ECO: [[$iterm getNet] getName] is routed again, its pin $name found no access point"
   destroy_wires [list [$iterm getNet]]
-}
-# Violations left after that route: each pad of this stage whose input or
-# output net the router's report names is taken out again, its loads back
-# on its input net, and the nets that the report names are routed again on
-# new global routes, once. In release 1.2's release run the route of the
-# changed nets and that of every net on the kept guides both ended with the
-# same 7 violations, each between the net of a pad (u_axi_regs/_0549_,
-# u_west_end/_0079_, net4038) and an unchanged net beside it, where the
-# route stage's database had none: an endpoint whose pad cannot be routed
-# keeps the hold that it had before this stage, which the stage's report
-# after the repair counts.
-proc reported_nets {} {
-  set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-  set text [read $handle]
-  close $handle
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets $name 1
-    }
-  }
-  return [dict keys $nets]
-}
-if {!$clean && [file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
-  set named [reported_nets]
-  global_route -start_incremental
-  set removed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] || ![string match HB* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm Y] getNet]
-    if {$in_net eq "NULL" || $out_net eq "NULL"
-        || ([$in_net getName] ni $named && [$out_net getName] ni $named)} {
-      continue
-    }
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $in_net
-      }
-    }
-    [$inst findITerm A] disconnect
-    [$inst findITerm Y] disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    lappend removed $name
-    if {[$in_net getName] ni $named} {
-      lappend named [$in_net getName]
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  set nets {}
-  foreach name $named {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  utl::warn FLW 891 "ECO: [detailed_route_num_drvs] violations left; [llength $removed] pads taken out again ([join $removed {, }]), [llength $nets] nets routed again"
-  destroy_wires $nets
-  if {![catch {detailed_route {*}$route_args}]} {
-    set clean [expr {[detailed_route_num_drvs] == 0}]
-  }
 }
 # The trunk's nets keep their wires here too.
 if {!$clean} {
