@@ -147,40 +147,6 @@ utl::info FLW 995 "ECO slew: $upsized drivers upsized, [dict size $left] left at
 # to four rounds on the same extraction.
 source [file join [file dirname [info script]] hold_pads.tcl]
 
-# No pad goes on a load of the nets below, whose wires stay as the route
-# stage made them. In release 1.2's release run, with pads on them, the
-# routes of this stage kept 7 shorts and end-of-line misses between these
-# nets and unchanged nets beside them: in the route of the changed nets, in
-# that of every net on the kept guides, and again with the pads taken out
-# and the nets routed on new global routes (commit 95e9922), each time at
-# the same places, where the route stage's wires had none. Why the router
-# could not route them again was not found. Their endpoints keep the hold
-# that they have before this stage (the stage's report after the repair
-# counts them), and the stage names them.
-set ::eco_unpadded_nets {u_axi_regs/_0549_ u_west_end/_0079_ net4038}
-rename hold_misses hold_misses_all
-proc hold_misses {margin port_margin what} {
-  set kept {}
-  foreach miss [hold_misses_all $margin $port_margin $what] {
-    if {$what eq "endpoint"} {
-      set pin [get_full_name $miss]
-      set iterm [sta::sta_to_db_pin $miss]
-    } else {
-      # The timer's names carry no escapes; the database's do.
-      set pin [lindex $miss end]
-      set iterm [[ord::get_db_block] findITerm [string map {\[ \\\[ \] \\\]} $pin]]
-    }
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"
-        && [[$iterm getNet] getName] in $::eco_unpadded_nets} {
-      dict set ::eco_unpadded_endpoints $pin 1
-      continue
-    }
-    lappend kept $miss
-  }
-  return $kept
-}
-set ::eco_unpadded_endpoints {}
-
 # An endpoint without the setup for a pad in front of it may still take
 # one further up its hold path, in front of an input pin that keeps the
 # setup. In trial run 6 of the trunk rebuild record two error bits of the
@@ -303,7 +269,6 @@ dict for {name state} $cells_after {
   }
 }
 utl::info FLW 990 "ECO: $changed_cells cells added, resized or moved"
-utl::info FLW 891 "ECO: [dict size $::eco_unpadded_endpoints] endpoints under their margin left without a pad on the nets [join $::eco_unpadded_nets {, }]: [join [dict keys $::eco_unpadded_endpoints] {, }]"
 
 # ----------------------------------------------------------------------------
 # Route
@@ -345,12 +310,48 @@ proc signal_nets {} {
   }
   return $nets
 }
+# The nets of the cells within 5 um of a changed cell are routed again as
+# well. In release 1.2's release run the router stopped on DRT-1231 at the
+# SE pin of a register beside the new pads, on a net that it had not been
+# asked to route, and the stage's next route in the same session began
+# with the violations that the stopped route had left (8 of 8, and 7 of 7
+# in the run before) and kept them to its last pass, in the route of every
+# net too; a net routed from the start gets its pins' access points before
+# the route begins.
+set near_nets {}
+set reach [ord::microns_to_dbu 5.0]
+set changed_boxes {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    set box [[$block findInst $name] getBBox]
+    lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+}
+if {$changed_cells <= 500} {
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $changed_boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
+              && ![string match clk_trunk_* [$net getName]] && ![string match aclk_trunk_* [$net getName]]} {
+            dict set near_nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+}
 if {$changed_cells > 500} {
   set destroyed [destroy_wires [signal_nets]]
 } else {
-  set destroyed [destroy_wires [dict values $changed_nets]]
+  set destroyed [destroy_wires [concat [dict values $changed_nets] [dict values $near_nets]]]
 }
-utl::info FLW 989 "ECO: $destroyed nets to route again, [dict size $changed_nets] of them on changed cells"
+utl::info FLW 989 "ECO: $destroyed nets to route again, [dict size $changed_nets] of them on changed cells, [dict size $near_nets] on cells within 5 um of them"
 
 # The clk trunk's nets keep the wires of the route stage, whose detailed
 # route made them with the trunk's double spacing and ended with no
