@@ -252,4 +252,57 @@ instead, puts their loads back on the pads' input nets and routes those
 nets again on new global routes; the endpoints behind those pads keep the
 hold that they had before the stage. The clone moved to 95e9922 at 08:16,
 and the tile's ``--release`` runs were started again at that commit beside
-the make.
+the make (SIGNOFF PASS in both windows, 27 passed each).
+
+On 95e9922 the route of the changed nets ended with the same 7 violations,
+the stage took out the five pads on the three nets (``hold_pad_4``,
+``_19``, ``_20``, ``_37``, ``_39``) and routed the six named nets again on
+new global routes: the same 7 violations came back at the same places
+and stayed to the last pass, with the three nets as they were before the stage. The
+pads are thus not what the router cannot fit; why a route of these nets
+in this stage differs from the route stage's was not found. The make was
+stopped at 09:04, at the start of the route of every net. Commit 0fbfcc9
+puts no pad on any load of the three nets, so that their wires stay as the
+route stage made them, names the endpoints that this leaves under the
+margin, and drops the take-out step. The clone moved to 0fbfcc9 at 09:05,
+and the tile's ``--release`` runs started again beside the make.
+
+On 0fbfcc9 the stage put in 36 pads and left four endpoints under the
+margin without one. Its route of the changed nets stopped once more on
+DRT-1231 at the same SE pin; the route after it began with 8 violations
+at a tenth of its first pass, the count at which the stopped route had
+ended, and kept 8 to its last pass, now at the east end's skid buffer
+(``u_east_end/u_skid/_0132_``), and the route of every net but the
+trunk's ended with 8 too (09:59). The same had happened in every run of
+this section: the route after the stop began with the stopped route's
+count (7 of 7 at 07:17, 8 of 8 here) and never lost it. The violations are
+thus taken to be left in the router's session by the stopped route, not
+made by the pads, which is read from these counts and not proven. The
+sign-off of that build found no short: drc (3 of 3) and lvs (7 of 7)
+passed in both windows. Its figures, both windows alike:
+
+================================== ============================================
+Figure                              Sign-off of the build of 0fbfcc9
+================================== ============================================
+setup at SS, func                   -0.8 ps, ``west_in_flit[105]`` into the west
+                                    end's skid buffer; 2 of 17,958 endpoints miss
+hold at FF, func                    +3.4 ps (+17.6 ps at SS)
+clock slew at TT                    64.6 ps at the clock pin of
+                                    ``g_tile[0].u_tile_reset/rst_n_out``, over
+                                    the 60 ps limit; 1 of 6,712 pins
+placed cells                        26,564
+ECO stage's own figures after it    setup +2.3 ps at SS, hold +4.4 ps at FF
+verdict                             SIGNOFF FAIL, groups slack and clocks, in
+                                    the throughput and the transit window
+================================== ============================================
+
+Commit 304e511 routes the nets of every cell within 5 um of a changed
+cell from the start, so that the router has their pins' access points
+before it begins, and puts the pads back on the three nets. It was
+started at 12:21 and stopped at once, since the session had no time left
+for the run: it has not been run, and the release run of 1.2 has not
+ended. The top's setup at SS is short of release 1.1's +11.0 ps in every
+run of this section that reached the ECO stage (the stage's own figure
++4.7 ps with 41 pads, +2.3 ps with 36 after the route of every net), and
+its cause was not looked for; setup before repair at global route reads
+69 ps worse on the new tile views than on release 1.1's (table above).

@@ -28,10 +28,14 @@ release 1.1's routed tile and top, those views pass the new view check (`make ch
 top's sign-off on the tile views agree within the check's bound on every class across the tile
 boundary (`runs/release_1_2.rst`, sections 1 to 3). The LEFs stay as in release 1.1 and pass the
 new `make check-lef`: LEFs with the obstructions opened around the pins stopped the top's global
-route (DRT-0073). The release run of 1.2 on a fresh clone has not finished, so no layout, sign-off
-figure or view of release 1.2 is judged yet: the tile has passed sign-off in both windows with
-release 1.1's figures, and the top, on the new tile views, reached its ECO stage with global route
-hold at +8.0 ps (1.1: +3.8 ps) and 41 ECO hold pads (1.1: 90) (`runs/release_1_2.rst`, section 4).
+route (DRT-0073). The release run of 1.2 on a fresh clone has not ended, so release 1.2 is not released and no
+view of it is judged: the tile has passed sign-off in both windows with release 1.1's figures,
+each also with `signoff run --release`, and the top, on the new tile views, has not. Its ECO
+stage's routes kept violations that the route stage had not (fixed in part by 89eab39; the rest,
+left over from a route stopped by DRT-1231, addressed by 304e511, which has not been run), and the
+one top built to sign-off in the run, that of 0fbfcc9, failed on setup at SS (-0.8 ps) and on one
+clock pin's slew at TT (`runs/release_1_2.rst`, section 4). Release 1.1 stays the newest
+signed-off release.
 
 Release 1.0 is commit 77f73d9, signed off at both levels by the `signoff` command
 (`runs/release_1_0.rst`). The flat timing check, made since then to judge port paths too, fails on
@@ -177,11 +181,25 @@ These were found by runs or by reading, and stay open:
   in the same session dropped the router's patches. It now extracts in a session of its own and
   routes only the nets of the cells that it changed. In run 1 the router then found 143
   violations after its first pass, where it found 268,762 with the patches gone, but the session
-  was killed for memory beside another route. In run 3 it stopped on DRT-1231 (a pin of an
-  untouched net with no access point) with the guides cleared and with them kept, and routed
-  every net again. The stage now gives that pin's net its route again, up to five times, before
-  it falls back to every net; DRT-1231 has not come up since, so this has not been seen to work. Upsizing every gate on failing setup paths
-  made setup worse, so the stage repairs only slew and hold (`runs/top/eco_stage.rst`).
+  was killed for memory beside another route. Upsizing every gate on failing setup paths made
+  setup worse, so the stage repairs only slew and hold (`runs/top/eco_stage.rst`). In release
+  1.2's release run the router stopped on DRT-1231 (a pin of an untouched net with no access
+  point) and went on after the stage routed that pin's net again, as the stage intends.
+- In release 1.2's release run the ECO stage's routes ended with violations where the route
+  stage's had none (`runs/release_1_2.rst`, section 4). 37 were the clk trunk's double spacing
+  to the M2 rails at pin-access vias that the route stage had made and passed, and 4 more lay at
+  the trunk's buffers: the stage now takes the double spacing off the trunk's nets and keeps
+  their wires, and all 41 went. In each run the router stopped on DRT-1231 at the same SE pin,
+  and the next route in the same session began with the count of violations that the stopped
+  route had left (7 of 7, 8 of 8) and kept it to its last pass, the route of every net included;
+  sign-off found no short on the one build judged (drc and lvs passed). Commit 304e511 routes the
+  nets of the cells near the changed cells from the start, so that the stop should not come; it
+  has not been run. That the violations are left over from the stopped route is read from the
+  counts, not proven.
+- The top's setup at SS is short of release 1.1's +11.0 ps on the new tile views: -0.8 ps at
+  sign-off on the build of 0fbfcc9 (an input of the west link into the skid buffer), and setup
+  before repair at global route reads 69 ps worse than in release 1.1. Its cause was not looked
+  for. The same build broke the clock slew limit at TT on one pin (64.6 ps against 60).
 - The top's power grid puts a pair of M7 straps on each tile's centre line, because the sign-off's
   drop analysis draws a tile's whole current at the middle of each of its M6 supply pins. The
   tile draws it along those pins, so the top's figure at the tiles reads high.
