@@ -296,12 +296,17 @@ verdict                             SIGNOFF FAIL, groups slack and clocks, in
                                     the throughput and the transit window
 ================================== ============================================
 
-Commit 304e511 routes the nets of every cell within 5 um of a changed
-cell from the start, so that the router has their pins' access points
-before it begins, and puts the pads back on the three nets. It was
-started at 12:21 and stopped at once, since the session had no time left
-for the run: it has not been run, and the release run of 1.2 has not
-ended. The top's setup at SS is short of release 1.1's +11.0 ps in every
+Commit 304e511 routed the nets of every cell within 5 um of a changed
+cell from the start (11,750 nets), so that the router would have their
+pins' access points before it began, and put the pads back on the three
+nets. Its ECO stage alone ran from 12:25 on the same build: the router
+stopped on DRT-1231 at the same SE pin, now with 2,300 violations left at
+the stop, and the stage was stopped at 12:32. The next commit puts the
+stage back as 89eab39 had it (the trunk's nets without the double
+spacing, 41 pads, the route of every net but the trunk's after a route
+that does not end clean), since neither of the later changes removed the
+violations. The release run of 1.2 has not ended, and its top's ECO stage
+stays open. The top's setup at SS is short of release 1.1's +11.0 ps in every
 run of this section that reached the ECO stage (the stage's own figure
 +4.7 ps with 41 pads, +2.3 ps with 36 after the route of every net), and
 its cause was not looked for; setup before repair at global route reads

@@ -310,48 +310,12 @@ proc signal_nets {} {
   }
   return $nets
 }
-# The nets of the cells within 5 um of a changed cell are routed again as
-# well. In release 1.2's release run the router stopped on DRT-1231 at the
-# SE pin of a register beside the new pads, on a net that it had not been
-# asked to route, and the stage's next route in the same session began
-# with the violations that the stopped route had left (8 of 8, and 7 of 7
-# in the run before) and kept them to its last pass, in the route of every
-# net too; a net routed from the start gets its pins' access points before
-# the route begins.
-set near_nets {}
-set reach [ord::microns_to_dbu 5.0]
-set changed_boxes {}
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    set box [[$block findInst $name] getBBox]
-    lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-}
-if {$changed_cells <= 500} {
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $changed_boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}
-              && ![string match clk_trunk_* [$net getName]] && ![string match aclk_trunk_* [$net getName]]} {
-            dict set near_nets [$net getName] $net
-          }
-        }
-        break
-      }
-    }
-  }
-}
 if {$changed_cells > 500} {
   set destroyed [destroy_wires [signal_nets]]
 } else {
-  set destroyed [destroy_wires [concat [dict values $changed_nets] [dict values $near_nets]]]
+  set destroyed [destroy_wires [dict values $changed_nets]]
 }
-utl::info FLW 989 "ECO: $destroyed nets to route again, [dict size $changed_nets] of them on changed cells, [dict size $near_nets] on cells within 5 um of them"
+utl::info FLW 989 "ECO: $destroyed nets to route again, [dict size $changed_nets] of them on changed cells"
 
 # The clk trunk's nets keep the wires of the route stage, whose detailed
 # route made them with the trunk's double spacing and ended with no
@@ -383,8 +347,16 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
 # The detailed router can stop on a pin of an untouched net that finds no
 # access point next to the new cells (DRT-1231), as it did in run 3 of the
 # trunk record. The net of the pin that the log names then loses its wires
-# too, and the route starts again, up to five times. A route of the changed
-# nets that ends with violations is done again with every signal net but
+# too, and the route starts again, up to five times. In release 1.2's
+# release run each route after such a stop began with the count of
+# violations that the stopped route had left (7 of 7, 8 of 8, and 2,300 of
+# 2,300 with the nets near the changed cells routed from the start) and
+# kept it to its last pass, in the route of every net too; leaving pads off
+# the nets of those violations, taking the pads out again, or routing the
+# nearby nets from the start did not avoid it (runs/release_1_2.rst,
+# section 4), and this stage stays open. A route of the changed
+# nets that ends with violations is done again for the nets that the
+# violations name, and if that still leaves any, for every signal net but
 # the trunk's.
 proc pin_without_access {} {
   set handle [open $::env(LOG_DIR)/5_4_eco.log]
@@ -412,6 +384,29 @@ for {set attempt 0} {$attempt < 5} {incr attempt} {
   }
   utl::warn FLW 986 "ECO: [[$iterm getNet] getName] is routed again, its pin $name found no access point"
   destroy_wires [list [$iterm getNet]]
+}
+# Violations left after that route: the nets that the router's report
+# names lose their wires and are routed again, once.
+proc reported_nets {} {
+  set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets $name $net
+    }
+  }
+  return [dict values $nets]
+}
+if {!$clean && [file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+  set named [reported_nets]
+  utl::warn FLW 891 "ECO: [detailed_route_num_drvs] violations left, the [llength $named] nets that they name are routed again"
+  destroy_wires $named
+  if {![catch {detailed_route {*}$route_args}]} {
+    set clean [expr {[detailed_route_num_drvs] == 0}]
+  }
 }
 # The trunk's nets keep their wires here too.
 if {!$clean} {

@@ -32,7 +32,7 @@ route (DRT-0073). The release run of 1.2 on a fresh clone has not ended, so rele
 view of it is judged: the tile has passed sign-off in both windows with release 1.1's figures,
 each also with `signoff run --release`, and the top, on the new tile views, has not. Its ECO
 stage's routes kept violations that the route stage had not (fixed in part by 89eab39; the rest,
-left over from a route stopped by DRT-1231, addressed by 304e511, which has not been run), and the
+left over from a route stopped by DRT-1231, not yet), and the
 one top built to sign-off in the run, that of 0fbfcc9, failed on setup at SS (-0.8 ps) and on one
 clock pin's slew at TT (`runs/release_1_2.rst`, section 4). Release 1.1 stays the newest
 signed-off release.
@@ -192,9 +192,10 @@ These were found by runs or by reading, and stay open:
   their wires, and all 41 went. In each run the router stopped on DRT-1231 at the same SE pin,
   and the next route in the same session began with the count of violations that the stopped
   route had left (7 of 7, 8 of 8) and kept it to its last pass, the route of every net included;
-  sign-off found no short on the one build judged (drc and lvs passed). Commit 304e511 routes the
-  nets of the cells near the changed cells from the start, so that the stop should not come; it
-  has not been run. That the violations are left over from the stopped route is read from the
+  sign-off found no short on the one build judged (drc and lvs passed). Leaving pads off the nets
+  of the violations, taking the pads out again, and routing the nets near the changed cells from
+  the start (which left 2,300 at the stop) did not avoid it; the stage is back as 89eab39 had it,
+  and this stays open. That the violations are left over from the stopped route is read from the
   counts, not proven.
 - The top's setup at SS is short of release 1.1's +11.0 ps on the new tile views: -0.8 ps at
   sign-off on the build of 0fbfcc9 (an input of the west link into the skid buffer), and setup
