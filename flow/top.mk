@@ -59,7 +59,8 @@ TOP_CTS_INPUTS   := $(TOP_KEYS)/place flow/top/cts.mk flow/common/pre_cts.tcl fl
 TOP_GRT_INPUTS   := $(TOP_KEYS)/cts flow/top/pre_global_route.tcl flow/top/global_route.tcl flow/top/hold_pads.tcl \
   flow/top/express_routes.tcl flow/top/report_express.tcl flow/top/place_common.tcl
 TOP_ROUTE_INPUTS := $(TOP_KEYS)/grt
-TOP_ECO_INPUTS   := $(TOP_KEYS)/route flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/hold_pads.tcl
+TOP_ECO_INPUTS   := $(TOP_KEYS)/route flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/hold_pads.tcl \
+  flow/top/eco_common.tcl flow/top/eco_route.tcl
 TOP_FINAL_INPUTS := $(TOP_KEYS)/eco flow/top/report_route.tcl flow/common/route_wires.tcl flow/common/picture.py \
   $(TOP_VIEWS)/xbar_tile.gds
 TOP_VIEW_INPUTS  := $(TOP_KEYS)/final flow/top/views.tcl flow/common/view_sdc.tcl flow/common/view_tables.tcl
@@ -152,9 +153,23 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route
 
 # Repair on the extracted routed top. The stage reads the route stage's
 # filled database and hands its result to the final stage as 5_route.odb.
+# The repair and the route run in sessions of their own. A route that the
+# detailed router stops on a pin without access point (DRT-1231) names the
+# pin's net in 5_4_eco_retry.txt and leaves 5_4_eco_again; the route then
+# starts again in a new session, up to six sessions in all. Any other stop
+# ends the stage.
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/top/base
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_KEYS)/eco
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ROUTE_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(TOP_RESULTS)/5_4_eco_retry.txt $(TOP_LOGS)/5_4_eco_route_*.log
+	for attempt in 1 2 3 4 5 6; do \
+	  rm -f $(TOP_RESULTS)/5_4_eco_again; \
+	  ECO_ROUTE_LOG=$(CURDIR)/$(TOP_LOGS)/5_4_eco_route_$$attempt.log \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ROUTE_SETTINGS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt && break; \
+	  test -f $(TOP_RESULTS)/5_4_eco_again && test $$attempt -lt 6 || exit 1; \
+	done
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	touch $@

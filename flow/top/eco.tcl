@@ -7,14 +7,15 @@
 # routing the clock arrivals move by tens of ps: ports fed straight into the
 # tiles then missed hold by up to 26 ps at FF. This stage extracts the routed
 # top, repairs slew and hold on the extracted parasitics, and routes the
-# top again on the updated global routes. It reads the route stage's filled
-# database and writes its own, which the final stage reads, so a rerun
-# starts from the same database.
+# top again on the updated global routes (eco_route.tcl, in sessions of its
+# own). It reads the route stage's filled database and writes the repaired
+# one, which the route reads, so a rerun starts from the same database.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] eco_common.tcl]
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -42,18 +43,6 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-proc report_state {title} {
-  puts "$title"
-  foreach corner {slow fast} {
-    puts [format "  %-5s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps  tns %8.1f ps" $corner \
-      [expr {[sta::worst_slack_scene $corner max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $corner min] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e12}]]
-  }
-  puts [format "  slew violations %d, capacitance violations %d" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
 report_state "Before the repair"
 
 # ----------------------------------------------------------------------------
@@ -246,6 +235,126 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # Cells that kept their master stay where they are.
+# ----------------------------------------------------------------------------
+# Setup kept by the delay cells of earlier stages
+# ----------------------------------------------------------------------------
+# On the tile views of release 1.2 the top's sign-off on the build of
+# 0fbfcc9 read -0.8 ps of setup at SS, and 18 endpoints under 11 ps (the
+# release target is release 1.1's +11.0 ps). Of the 61 endpoints under
+# 16 ps, 57 passed through delay cells that the global-route stage had put
+# on the link inputs (one HB4xp67 on each west link bit, two in series on
+# each east one) or through this flow's hold pads on the ports into the
+# tiles, and the same endpoints kept 42 to 73 ps of hold at FF (link inputs)
+# and 23 to 35 ps (ports into the tiles): the cells were stronger than the
+# hold that they were put in for. The other 4 were the express valid into
+# the east end's FIFO clock gates, whose driver, an INVx2 at the middle
+# register, drove 35 fF with 157 ps of slew. So each delay cell whose
+# output keeps less than the setup below steps down a grade at a time, and
+# goes back a grade if its own hold slack at either corner falls under the
+# ports' hold margin; then a driver on the worst path of an endpoint still
+# under it, with more than 100 ps of output slew, takes the next size up,
+# which is undone if the endpoint's hold falls under the margin or its setup
+# gets no better. The 16 ps are the target's 11 ps and 5 ps for this
+# stage's estimate, which read 3.1 ps more setup than sign-off on 0fbfcc9's
+# build (+2.3 ps against -0.8 ps).
+set ::setup_keep 16.0
+set ::delay_steps {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
+proc delay_step {master} {
+  if {![regexp {^(HB[1-4]xp67|BUFx2)_(ASAP7_75t_\w+)$} [$master getName] -> family suffix]} {
+    return [list -1 ""]
+  }
+  return [list [lsearch -exact $::delay_steps $family] $suffix]
+}
+proc step_down_delay_cells {floor} {
+  set stepped 0
+  set cells 0
+  set back 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    lassign [delay_step [$inst getMaster]] step suffix
+    if {$step < 0} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/Y]
+    if {$pin eq "" || [get_property $pin slack_max] >= $::setup_keep} {
+      continue
+    }
+    incr cells
+    while {$step < [llength $::delay_steps] - 1 && [get_property $pin slack_max] < $::setup_keep} {
+      set previous [$inst getMaster]
+      set weaker [[ord::get_db] findMaster [lindex $::delay_steps [expr {$step + 1}]]_$suffix]
+      if {$weaker eq "NULL"} {
+        break
+      }
+      $inst swapMaster $weaker
+      if {[get_property $pin slack_min] < $floor} {
+        $inst swapMaster $previous
+        incr back
+        break
+      }
+      incr step
+      incr stepped
+    }
+  }
+  utl::info FLW 880 "setup: $cells delay cells under $::setup_keep ps of setup, $stepped grade steps down, $back steps undone for hold"
+}
+proc slow_drivers {floor} {
+  # The paths are read whole first, since a path found earlier does not
+  # outlive later timing queries.
+  set found {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::setup_keep \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path startpoint]]
+    set names {}
+    set data 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {$name eq $start} {
+        set data 1
+      } elseif {$data && [get_property $pin direction] eq "output"
+                && [get_property $pin slew_max] > 100.0} {
+        lappend names $name
+      }
+    }
+    lappend found [get_full_name [get_property $path endpoint]] $names
+  }
+  set upsized 0
+  set undone 0
+  foreach {end_name names} $found {
+    set end [get_pins $end_name]
+    foreach name $names {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]
+          || [string match hold* [$inst getName]] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set bigger [next_size [$inst getMaster]]
+      if {$bigger eq ""} {
+        continue
+      }
+      set before [get_property $end slack_max]
+      set previous [$inst getMaster]
+      $inst swapMaster $bigger
+      if {[get_property $end slack_min] < $floor || [get_property $end slack_max] <= $before} {
+        $inst swapMaster $previous
+        incr undone
+      } else {
+        incr upsized
+      }
+    }
+  }
+  utl::info FLW 881 "setup: [expr {[llength $found] / 2}] endpoints under $::setup_keep ps after the delay cells,\
+ $upsized drivers over 100 ps of slew upsized, $undone undone"
+}
+report_state "Before the setup steps"
+step_down_delay_cells $port_margin
+slow_drivers $port_margin
+report_state "After the setup steps"
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -291,25 +400,6 @@ dict for {name state} $cells_after {
     }
   }
 }
-proc destroy_wires {nets} {
-  set count 0
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-proc signal_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
 if {$changed_cells > 500} {
   set destroyed [destroy_wires [signal_nets]]
 } else {
@@ -338,104 +428,14 @@ foreach net [$block getNets] {
 }
 utl::info FLW 890 "ECO: [llength $trunk_nets] trunk nets keep their wires and lose the double spacing"
 
-file delete -force $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+# The route runs in sessions of its own (eco_route.tcl) from the database
+# written here, so that a route that the router stops leaves nothing to the
+# next one. The global routes of the changed nets are in the database, and
+# the trunk's nets are named in a file, since they have lost their rule.
+set handle [open $::env(RESULTS_DIR)/5_4_eco_trunk.txt w]
+foreach net $trunk_nets {
+  puts $handle [$net getName]
 }
-
-# The detailed router can stop on a pin of an untouched net that finds no
-# access point next to the new cells (DRT-1231), as it did in run 3 of the
-# trunk record. The net of the pin that the log names then loses its wires
-# too, and the route starts again, up to five times. In release 1.2's
-# release run each route after such a stop began with the count of
-# violations that the stopped route had left (7 of 7, 8 of 8, and 2,300 of
-# 2,300 with the nets near the changed cells routed from the start) and
-# kept it to its last pass, in the route of every net too; leaving pads off
-# the nets of those violations, taking the pads out again, or routing the
-# nearby nets from the start did not avoid it (runs/release_1_2.rst,
-# section 4), and this stage stays open. A route of the changed
-# nets that ends with violations is done again for the nets that the
-# violations name, and if that still leaves any, for every signal net but
-# the trunk's.
-proc pin_without_access {} {
-  set handle [open $::env(LOG_DIR)/5_4_eco.log]
-  set text [read $handle]
-  close $handle
-  set found ""
-  foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set found $name
-  }
-  return $found
-}
-set clean 0
-for {set attempt 0} {$attempt < 5} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args}]} {
-    set clean [expr {[detailed_route_num_drvs] == 0}]
-    break
-  }
-  set name [pin_without_access]
-  if {$name eq ""} {
-    break
-  }
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    break
-  }
-  utl::warn FLW 986 "ECO: [[$iterm getNet] getName] is routed again, its pin $name found no access point"
-  destroy_wires [list [$iterm getNet]]
-}
-# Violations left after that route: the nets that the router's report
-# names lose their wires and are routed again, once.
-proc reported_nets {} {
-  set handle [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-  set text [read $handle]
-  close $handle
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets $name $net
-    }
-  }
-  return [dict values $nets]
-}
-if {!$clean && [file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
-  set named [reported_nets]
-  utl::warn FLW 891 "ECO: [detailed_route_num_drvs] violations left, the [llength $named] nets that they name are routed again"
-  destroy_wires $named
-  if {![catch {detailed_route {*}$route_args}]} {
-    set clean [expr {[detailed_route_num_drvs] == 0}]
-  }
-}
-# The trunk's nets keep their wires here too.
-if {!$clean} {
-  utl::warn FLW 987 "ECO: the route of the changed nets did not end clean, every signal net but the trunk's is routed again"
-  set others {}
-  foreach net [signal_nets] {
-    if {$net ni $trunk_nets} {
-      lappend others $net
-    }
-  }
-  destroy_wires $others
-  detailed_route {*}$route_args
-}
-utl::info FLW 892 "ECO: the route ends with [detailed_route_num_drvs] violations"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The database is written before the extraction, which drops the detailed
-# router's patches: written after it, the stage's database broke 27,699
-# minimum-area rules and lost 3 shapes from the GDS in sign-off.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+close $handle
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repair.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
-}
-report_state "After the repair"
