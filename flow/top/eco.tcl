@@ -130,6 +130,76 @@ for {set round 0} {$round < 4} {incr round} {
 }
 utl::info FLW 995 "ECO slew: $upsized drivers upsized, [dict size $left] left at their largest size or registers"
 
+# Clock pins with a slow edge. In the top's sign-off on the build of
+# 102072e one register clock pin broke the specification's 60 ps at TT:
+# g_tile[0].u_tile_reset/rst_n_out, 64.8 ps at TT and 68.2 ps at SS, with
+# u_west_reset/rst_n_out on the same net at 58.2 and 61.9 ps; every other
+# register clock pin stayed under 32 ps at SS. Both hang on one leaf
+# repeater of the route stage (clk_leaf_repeater_1) through 14.4 fF of
+# wire, from 37 um above them and 31 to 57 um to the side, so the edge is
+# slowed by the wire and not by the driver, a BUFx12f. Each buffer that
+# drives a register clock pin over 40 ps at SS therefore moves to the
+# middle of its loads' pins, which puts the long wire on its input, where no
+# register reads the edge; the hold pads below see its loads' new clock.
+# Tile clock pins and the trunk's buffers, which carry the double
+# spacing, are left as they are.
+set ::clock_slew_keep 40.0
+proc slow_clock_drivers {} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::clock_slew_keep
+        || [[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]
+          && [[[sta::sta_to_db_pin $driver] getNet] getNonDefaultRule] eq "NULL"} {
+        dict lappend drivers [$inst getName] [get_full_name $pin]
+      }
+    }
+  }
+  return $drivers
+}
+set moved 0
+dict for {name pins} [slow_clock_drivers] {
+  set inst [$block findInst $name]
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq ""} {
+    continue
+  }
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found px py
+      if {$found} {
+        incr x $px
+        incr y $py
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set cx [expr {$x / $count - ([$box xMax] - [$box xMin]) / 2}]
+  set cy [expr {$y / $count - ([$box yMax] - [$box yMin]) / 2}]
+  utl::info FLW 893 [format "clock slew: %s moves from (%.1f, %.1f) to (%.1f, %.1f) um, the middle of its %d loads, for %s" \
+    $name [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] \
+    $count [join $pins {, }]]
+  $inst setLocation $cx $cy
+  incr moved
+}
+utl::info FLW 894 "clock slew: $moved drivers of register clock pins over $::clock_slew_keep ps at SS moved"
+
 # The resizer's repairs crashed in two of three sessions on the extracted
 # parasitics (SIGSEGV in the hold repair, SIGABRT in the slew repair), so
 # the last hold misses are padded by database edits (hold_pads.tcl), in up
@@ -218,7 +288,11 @@ proc step_down_pads {first last} {
 }
 
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-set port_margin [port_margin $hold_margin]
+# The ports take 1 ps more than their measured margin: on the build of
+# 102072e this stage padded the port paths to their margin of 8.4 ps at FF,
+# and sign-off read inj_valid[9] into tile 4 at +7.1 ps and
+# flt_credit[5] into tile 5 at +7.3 ps, under release 1.1's +7.9 ps.
+set port_margin [expr {[port_margin $hold_margin] + 1.0}]
 for {set round 0} {$round < 4} {incr round} {
   set first [expr {$::pad_count + 1}]
   set added [pad_round hold_pad $hold_margin $port_margin]

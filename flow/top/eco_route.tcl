@@ -157,3 +157,10 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 report_state "After the repair"
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 40.0} {
+    lappend slow_pins [format "%s %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+  }
+}
+utl::info FLW 895 "register clock pins over 40 ps at SS after the route: [llength $slow_pins] [join $slow_pins {, }]"
