@@ -305,9 +305,98 @@ the stop, and the stage was stopped at 12:32. The next commit puts the
 stage back as 89eab39 had it (the trunk's nets without the double
 spacing, 41 pads, the route of every net but the trunk's after a route
 that does not end clean), since neither of the later changes removed the
-violations. The release run of 1.2 has not ended, and its top's ECO stage
-stays open. The top's setup at SS is short of release 1.1's +11.0 ps in every
-run of this section that reached the ECO stage (the stage's own figure
-+4.7 ps with 41 pads, +2.3 ps with 36 after the route of every net), and
-its cause was not looked for; setup before repair at global route reads
-69 ps worse on the new tile views than on release 1.1's (table above).
+violations.
+
+At 12:46 on the same day the top's sign-off of 0fbfcc9's build was read
+again. Of its 61 endpoints under 16 ps of setup at SS, 57 passed through
+delay cells: one HB4xp67 of the global route stage on each west link
+input bit (189 ps at SS on ``west_in_flit[105]``), two in series on each
+east one, and this flow's pads on the ports into the tiles. The same
+endpoints kept 42 to 73 ps of hold at FF on the link inputs and 23 to
+35 ps on the ports into the tiles, so the cells were stronger than the
+hold that they stood for. The other 4 were the express valid into the
+east end's FIFO clock gates, behind an INVx2 that drove 35 fF with 157 ps
+of slew. The worst path, into the west end's skid buffer, had +26.0 ps in
+release 1.1's sign-off with the same HB4xp67; the ports' reference register
+stood 20 ps later at SS (509.5 ps against 489.4 ps); how the 26.8 ps
+between the two releases split was not measured. Commit 102072e changed the ECO stage
+at both causes:
+
+- the route runs in sessions of its own (``flow/top/eco_route.tcl``) from
+  the repair's database (``5_4_eco_repair.odb``). A route that the router
+  stops on DRT-1231 writes the pin's net to ``5_4_eco_retry.txt`` and ends
+  its session; the next session destroys that net's wires before it
+  routes, up to six sessions.
+- every delay cell whose output keeps under 16 ps of setup at SS steps
+  down a grade (HB4xp67, HB3xp67, HB2xp67, HB1xp67, BUFx2) while its own
+  hold slack at both corners stays over the ports' margin, and a driver
+  with over 100 ps of slew on a path still under 16 ps takes the next
+  size, undone if the endpoint's hold falls under the margin or its setup
+  gains nothing.
+
+The clone moved to 102072e at 12:52 and ran ``make top-eco``, then ``make
+-j2 signoff SIGNOFF_FLAGS=--record`` with the tile's ``--release`` runs
+beside it:
+
+================================== ============================================
+Step (102072e)                      Result
+================================== ============================================
+repair, 12:48 to 12:53              41 pads; 7 delay cells stepped down a grade,
+                                    9 drivers upsized, 4 upsizes undone; setup
+                                    at SS +3.2 ps before the steps, +16.9 ps
+                                    after; hold +8.0 ps at FF
+route, session 1, 12:53 to 12:59    stopped on DRT-1231 at the same SE pin
+                                    (``u_west_end/u_skid/g_entry[5].data[71]``)
+                                    with 72 violations at a fifth of its first
+                                    pass
+route, session 2, 12:59 to 13:22    net ``u_west_end/u_skid/net8408`` routed from
+                                    the start: 163, 7, 3 and 0 violations after
+                                    its four passes; no DRT-1231
+stage's own figures after it        setup +14.3 ps at SS, hold +8.0 ps at FF,
+                                    no slew or capacitance violation
+tile sign-off and ``--release``     SIGNOFF PASS in both windows (26 and 27
+                                    passed; 27 each with ``--release``)
+top sign-off, both windows          SIGNOFF FAIL, group clocks only (27
+                                    passed): one clock pin at 64.8 ps at TT,
+                                    ``g_tile[0].u_tile_reset/rst_n_out``;
+                                    setup +13.8 ps at SS, hold +7.1 ps at FF
+                                    (``inj_valid[9]`` into tile 4; +7.3 ps on
+                                    ``flt_credit[5]`` into tile 5), 26,569
+                                    placed cells; drc 3 of 3 and lvs 7 of 7
+                                    passed
+own checks                          ``check-boundary`` failed on one class
+                                    (below); every other check of ``make
+                                    check-own`` passed
+================================== ============================================
+
+So the route that starts from a clean session ends clean, and the
+violations of the earlier runs are taken to have been the stopped route's
+leftovers; the one pin's DRT-1231 itself still comes in the first session,
+and its cause in the router was not found. The clock pin over the limit
+and ``u_west_reset/rst_n_out`` on the same net (58.2 ps at TT) were the
+only register clock pins over 32 ps at SS (68.2 and 61.9 ps there), both
+behind the route stage's ``clk_leaf_repeater_1``, a BUFx12f, through
+14.4 fF of wire from 37 um above them and 31 to 57 um to the side; the slow
+edge is the wire's. Commit fb4aa19 makes the ECO stage move each buffer
+that drives a register clock pin over 40 ps at SS (tile pins and the
+trunk's double-spaced buffers left out) to the middle of its loads' pins,
+so that the long wire is on its input, and gives the ports 1 ps more than
+their measured hold margin, since sign-off read the ports into tiles 4 and
+5 at +7.1 and +7.3 ps where the stage had padded them to 8.4 ps. The
+clone moved to fb4aa19 at 15:03.
+
+``check-boundary`` on 102072e's build read 29 of its 30 classes within the
+bound. The one out was hold at SS from the top's registers into the tiles:
++143.40 ps flat and +146.02 ps on the views, from ``u_west_end``'s
+``row_out_flit[86]`` into tile 0, 2.62 ps of view over flat against the
+bound of 2 ps. The check's parts, view less flat: the top's data path
++2.03 ps, the tile's capture side -1.41 ps, the capture clock +0.82 ps.
+The top's data part is one cell: the INVx1 that drives the tile pin takes
+18.24 ps flat and 20.28 ps on the view, where the pin's capacitance is the
+view's 0.839 fF. The view's input capacitance is the model writer's figure
+for the pin's net inside the tile, taken whole at the pin, while flat
+timing sees that net as wire resistance and the HB4xp67 beyond it; that
+this is what makes the INVx1 slower is read from the two paths and was not
+measured. A change to the tile's views reruns the top from its floorplan,
+so it is left to the next release, and the class stays a listed miss with
+143 ps of hold slack.

@@ -195,8 +195,23 @@ dict for {name pins} [slow_clock_drivers] {
   utl::info FLW 893 [format "clock slew: %s moves from (%.1f, %.1f) to (%.1f, %.1f) um, the middle of its %d loads, for %s" \
     $name [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] \
     $count [join $pins {, }]]
-  $inst setLocation $cx $cy
-  incr moved
+  # The new place goes on the site grid of the row nearest to it, in that
+  # row's orientation, since the legaliser leaves a cell off its sites in
+  # place (DPL-0006 in the first run of this step).
+  set best ""
+  foreach row [$block getRows] {
+    set origin [$row getOrigin]
+    set distance [expr {abs([lindex $origin 1] - $cy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  lassign [$best getOrigin] row_x row_y
+  set site_width [[$best getSite] getWidth]
+  set cx [expr {$row_x + round(double($cx - $row_x) / $site_width) * $site_width}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $cx $row_y
 }
 utl::info FLW 894 "clock slew: $moved drivers of register clock pins over $::clock_slew_keep ps at SS moved"
 
