@@ -161,6 +161,58 @@ proc slow_clock_drivers {} {
   }
   return $drivers
 }
+# The free place for a cell nearest to (x, y): rows within 10 rows of y, the
+# gaps between the placed cells of each row, two sites kept free on each
+# side. Returns {x y orientation}, or "" when no gap lies within 20 um.
+proc free_place {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set site [[$row getSite] getWidth]
+    set height [[$row getSite] getHeight]
+    if {abs($row_y - $y) > 10 * $height} {
+      continue
+    }
+    set row_box [$row getBBox]
+    set spans {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst} {
+        continue
+      }
+      set box [$other getBBox]
+      if {[$box yMax] > $row_y && [$box yMin] < $row_y + $height
+          && [$box xMax] > $x - 30000 && [$box xMin] < $x + 30000} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    set left [$row_box xMin]
+    lappend spans [list [$row_box xMax] [$row_box xMax]]
+    foreach span $spans {
+      lassign $span start end
+      set low [expr {$left + 2 * $site}]
+      set high [expr {$start - 2 * $site - $width}]
+      if {$high >= $low} {
+        set want [expr {min(max($x - $width / 2, $low), $high)}]
+        set want [expr {$row_x + int(ceil(double($want - $row_x) / $site)) * $site}]
+        if {$want > $high} {
+          set want [expr {$want - $site}]
+        }
+        if {$want >= $low} {
+          set distance [expr {abs($want + $width / 2 - $x) + abs($row_y - $y)}]
+          if {$distance <= 20000 && ($best eq "" || $distance < $best_distance)} {
+            set best [list $want $row_y [$row getOrient]]
+            set best_distance $distance
+          }
+        }
+      }
+      set left [expr {max($left, $end)}]
+    }
+  }
+  return $best
+}
 set moved 0
 dict for {name pins} [slow_clock_drivers] {
   set inst [$block findInst $name]
@@ -195,23 +247,20 @@ dict for {name pins} [slow_clock_drivers] {
   utl::info FLW 893 [format "clock slew: %s moves from (%.1f, %.1f) to (%.1f, %.1f) um, the middle of its %d loads, for %s" \
     $name [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] \
     $count [join $pins {, }]]
-  # The new place goes on the site grid of the row nearest to it, in that
-  # row's orientation, since the legaliser leaves a cell off its sites in
-  # place (DPL-0006 in the first run of this step).
-  set best ""
-  foreach row [$block getRows] {
-    set origin [$row getOrigin]
-    set distance [expr {abs([lindex $origin 1] - $cy)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $row
-      set best_distance $distance
-    }
+  # The new place is the free gap nearest to that point, on the site grid of
+  # a row and in its orientation, with two sites kept free on each side:
+  # the legaliser left a moved cell off its sites (DPL-0006), and on a site
+  # over a locked cell (DPL-0005), in the first two runs of this step.
+  set place [free_place $inst [expr {$x / $count}] $cy]
+  if {$place eq ""} {
+    utl::warn FLW 896 "clock slew: no free place for $name near its loads, it stays"
+    continue
   }
-  lassign [$best getOrigin] row_x row_y
-  set site_width [[$best getSite] getWidth]
-  set cx [expr {$row_x + round(double($cx - $row_x) / $site_width) * $site_width}]
-  $inst setOrient [$best getOrient]
-  $inst setLocation $cx $row_y
+  lassign $place px py orient
+  $inst setOrient $orient
+  $inst setLocation $px $py
+  utl::info FLW 897 [format "clock slew: %s placed at (%.3f, %.3f) um" $name [expr {$px / 1000.0}] [expr {$py / 1000.0}]]
+  incr moved
 }
 utl::info FLW 894 "clock slew: $moved drivers of register clock pins over $::clock_slew_keep ps at SS moved"
 
