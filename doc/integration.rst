@@ -299,10 +299,9 @@ insertion from each clock pin to the registers as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` at a clock slew of 10 ps; the chip's clock tree must allow for them
 when it balances the block against its own registers.
 
-The insertions below are those of views written by the scripts of release 1.2 (commit 82c5116)
-from the routed tile and top of release 1.1 (the build of daaa08b); the release run of release 1.2
-gives its own. The top's earliest ``clk`` path ends at the tile clock pins, whose registers lie a
-tile's insertion further in.
+The insertions below are those of release 1.2's views, written from the routed tile and top of
+its release run (the build of c2dbb0a, ``runs/release_1_2.rst``, section 5). The top's earliest
+``clk`` path ends at the tile clock pins, whose registers lie a tile's insertion further in.
 
 .. list-table:: Clock insertion in the views, earliest and latest path, ps
    :header-rows: 1
@@ -317,13 +316,13 @@ tile's insertion further in.
      - 115.5, 163.7
      - 93.6, 135.9
    * - ``xbar_top`` ``clk``
-     - 288.1, 541.1
-     - 223.6, 417.2
-     - 187.0, 346.3
+     - 286.7, 571.8
+     - 222.3, 445.4
+     - 185.8, 372.6
    * - ``xbar_top`` ``aclk``
-     - 486.5, 526.9
-     - 381.8, 411.2
-     - 321.1, 344.3
+     - 481.8, 524.1
+     - 377.5, 408.4
+     - 317.2, 341.6
 
 6.3 Checks of the views
 -----------------------
@@ -350,18 +349,15 @@ particular value during shift.
 8 Status
 ========
 
-Release 1.1 is the newest signed-off release: the tile and the top give SIGNOFF PASS in the
-throughput and the transit power window, each judged with ``signoff run --release`` on the build
-of ``make -j2 signoff``, and the project's own checks pass (``runs/release_1_1.rst``, section 10).
-The clock arrivals of section 5 are that run's. Its hand-off views, listed with their checksums in
-``runs/handoff_manifest.txt``, are the earlier kind: the top's Liberty views are figures at ideal
-slews without the top's derates, and the tile's give clock-to-output from the latest path alone.
-On that build ``make check-views`` finds 109 of 138 rows out of its bound; its LEFs pass ``make
-check-lef`` (``runs/release_1_2.rst``, section 1).
-
-The views that section 6 describes are those of release 1.2's scripts. Written from the routed
-tile and top of release 1.1, they pass ``make check-views`` in every one of 138 rows, the view
-reading -5.80 to +0.18 ps against the routed level (``runs/release_1_2.rst``, section 2). Release 1.2's own release run, on a fresh clone of its
-commit, has not finished: its layouts, their sign-off and the views built from them are not yet
-judged, and ``runs/handoff_manifest.txt`` still lists release 1.1's views. The views themselves
-are not in the repository; ``make -j2 signoff`` and ``make handoff`` rebuild them from a commit.
+Release 1.2's release run (``runs/release_1_2.rst``, section 5, the build of c2dbb0a) gives
+SIGNOFF PASS for the tile and the top in the throughput and the transit power window. The
+views of section 6 are that build's, to be listed with their checksums and the checks that judged
+them in ``runs/handoff_manifest.txt`` by ``make handoff``, which had not run on that build when
+this was written; until it has, the manifest lists release 1.1's views. ``make check-boundary`` on that build holds
+29 of its 30 classes within the bound; hold at SS from the top's registers into the tiles reads
+2.62 ps more slack on the tile views than flat (+145.78 against +143.16 ps), 0.62 ps over the
+bound. The top's inverter into the tile pin is 2.03 ps slower on the view, which takes the pin's
+capacitance whole; that this is the cause is read from the two paths, not measured. It is listed as a miss of the release with 143 ps of hold slack. The clock
+arrivals of section 5 are release 1.1's. Release 1.1's views stay rebuildable from its commit.
+The views themselves are not in the repository; ``make -j2 signoff`` and ``make handoff``
+rebuild them from a commit.

@@ -61,6 +61,9 @@ tile release 1.1 r2   tile   sign-off         +4.6      0         +11.5    0    
 top release 1.1 r2    top    sign-off         +4.8      0         +6.1     0        0      4,883 um2
 tile release 1.1 r3   tile   sign-off         +4.6      0         +11.5    0        0      3,939 um2
 top release 1.1 r3    top    sign-off         +11.0     0         +7.9     0        0      4,886 um2
+top 1.2 102072e       top    sign-off         +13.8     0         +7.1     0        0      4,882 um2
+tile release 1.2      tile   sign-off         +4.6      0         +11.5    0        0      3,939 um2
+top release 1.2       top    sign-off         +12.4     0         +7.9     0        0      4,882 um2
 ===================== ====== ================ ========= ========= ======== ======== ====== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
@@ -96,8 +99,12 @@ signoff`` on a fresh clone (``runs/release_1_1.rst``); its figures are sign-off'
 equal those of the tile routed again with the slew margin of 45% in the trunk record.
 ``release 1.1 r2`` is the second release run, in section 9 of the same record. ``release 1.1 r3``
 is the third release run, in section 10, the build of daaa08b on which release 1.1 was signed off.
-The views of release 1.2's scripts were judged on that build without a new layout
-(``runs/release_1_2.rst``, sections 1 to 3), so they add no row. Overflow is the global router's count of overflowing
+The views of release 1.2's scripts were first judged on that build without a new layout
+(``runs/release_1_2.rst``, sections 1 to 3). ``top 1.2 102072e`` is the top of release 1.2's
+release run at 102072e, whose sign-off failed only on one clock pin's slew at TT (section 4 of
+that record); ``release 1.2`` is that run at c2dbb0a (section 5), with the top's stages to the
+detailed route built at 8f3671c and its global route's overflow; the top's hold there is
++7.860 ps. Overflow is the global router's count of overflowing
 edges. The top's first two placements used a
 stand-in abstract of the tile, so their figures are
 estimates. Records are in ``runs/tile/`` and ``runs/top/``, and the project's own checks are

@@ -227,17 +227,17 @@ route of the changed nets went from 41 violations after the first pass to
 misses to the rails and the 4 others at the trunk were gone. The 7 were
 the same shorts and end-of-line misses as before, at the same places:
 
-============================================== ==============================
-Nets                                            Pad of this stage on the first
-============================================== ==============================
-``u_axi_regs/_0549_`` and the root net of the   ``hold_pad_4``
+================================================ ==============================
+Nets                                             Pad of this stage on the first
+================================================ ==============================
+``u_axi_regs/_0549_`` and the root net of the    ``hold_pad_4``
 aclk register tree, a short on M3
 ``u_west_end/_0079_`` and ``u_west_end/_0075_``  ``hold_pad_19``
 (unchanged), two shorts on M4
 ``net4038`` and a net of the west end's skid     ``hold_pad_20``, ``_37`` and
 buffer (unchanged), a short and three            ``_39``
 end-of-line misses on M3
-============================================== ==============================
+================================================ ==============================
 
 The global guides were read for two of the pairs. The skid buffer's padded
 net now runs its M3 in the same column of routing cells as the unchanged
@@ -383,7 +383,14 @@ trunk's double-spaced buffers left out) to the middle of its loads' pins,
 so that the long wire is on its input, and gives the ports 1 ps more than
 their measured hold margin, since sign-off read the ports into tiles 4 and
 5 at +7.1 and +7.3 ps where the stage had padded them to 8.4 ps. The
-clone moved to fb4aa19 at 15:03.
+clone moved to fb4aa19 at 15:03. Its repair stopped at the placement
+check: the legaliser had left the moved repeater off its sites
+(DPL-0006). Commit 1fb145e put it on the nearest row's site grid (clone
+moved at 15:28), and the legaliser then left it over a locked BUFx2
+(DPL-0005). Commit c2dbb0a places it in the nearest free gap of a row, two
+sites clear on each side; the clone moved to it at 15:35, and the repair
+placed ``clk_leaf_repeater_1`` at (126.684, 4.050) um, 41 um right of and
+32 um below its old place, between its two loads.
 
 ``check-boundary`` on 102072e's build read 29 of its 30 classes within the
 bound. The one out was hold at SS from the top's registers into the tiles:
@@ -400,3 +407,64 @@ this is what makes the INVx1 slower is read from the two paths and was not
 measured. A change to the tile's views reruns the top from its floorplan,
 so it is left to the next release, and the class stays a listed miss with
 143 ps of hold slack.
+
+5 The release build: c2dbb0a
+----------------------------
+
+The clone moved to c2dbb0a at 15:35. By the content keys only the top's
+ECO stage and the stages after it ran; the tile's stages, the top's
+synthesis to detailed route (built at 8f3671c, section 4) and the tile's
+views were kept. Figures are sign-off's unless marked as the flow's.
+
+==================================== =========================================
+Step (c2dbb0a)                        Result
+==================================== =========================================
+ECO repair, 15:35 to 15:36            ``clk_leaf_repeater_1`` moved to
+                                      (126.684, 4.050) um; 40 pads (62 endpoints
+                                      take HB2xp67, 4 HB1xp67), none left under
+                                      the margin; 8 delay cells stepped down a
+                                      grade, none undone for hold; 9 drivers
+                                      upsized, 4 undone; setup at SS +3.2 ps
+                                      before the steps, +16.9 ps after (flow)
+ECO route, session 1, to 15:42        stopped on DRT-1231 at the same SE pin
+ECO route, session 2, 15:42 to 16:03  0 violations after four passes; one
+                                      register clock pin over 40 ps at SS
+                                      (``error_chain[148]``, 41.2 ps); setup
+                                      +12.9 ps at SS, hold +7.9 ps at FF (flow)
+``make -j2 signoff``, from 16:04      tile: SIGNOFF PASS (26 passed; 27 in the
+                                      transit window); top: SIGNOFF PASS in the
+                                      throughput window (28 passed, 16:50) and
+                                      in the transit window (28 passed, 17:14)
+tile ``--release``, both windows      SIGNOFF PASS, 27 passed each (16:17,
+                                      16:24)
+==================================== =========================================
+
+================================== ======================== ====================
+Figure, top                         Release 1.2 (c2dbb0a)    Release 1.1 (daaa08b)
+================================== ======================== ====================
+setup at SS, func                   +12.4 ps                 +11.0 ps
+hold at FF, func                    +7.86 ps                 +7.9 ps (7.862)
+hold at SS, func                    +22.7 ps                 +21.4 ps
+clock slew at TT, worst pin         34.9 ps                  26.6 ps
+placed cells                        26,568                   26,692
+hold pads after the detailed route  40                       90
+clock skew                          102.0 ps                 73.3 ps
+``power_mw``, throughput / transit  179.91 / 200.18          179.79 / 200.18
+``clock_power_mw``, the same        4.59 / 5.07              4.62 / 5.10
+================================== ======================== ====================
+
+The flow's own report of the routed top (``6_route_summary.txt``) reads
+setup at SS at -4.0 ps on the ports into the tiles, where sign-off reads
++12.4 ps: the report sources the constraints before it reads the
+parasitics, so its ports' reference register is chosen on arrivals
+without the wires' parasitics (550.6 ps at SS in 102072e's report, where
+sign-off chose one at 497.9 ps). The ECO stage reads the parasitics first,
+as sign-off does. The report was not changed.
+
+Hold at FF is 0.04 ps under release 1.1's figure, on the same class of
+path, a port into a tile. The ports' hold margin of 9.4 ps in the ECO
+stage left them at 7.9 ps or more in its own figures after the route.
+The target "no worse than 1.1's +7.9 ps" reads 1.1's figure rounded; 1.1's
+recorded figure is 0.007862 ns and this release's 0.007860 ns, so it is
+missed by 0.002 ps against the record and counted as missed. The clock
+skew grew by 28.7 ps; its cause was not looked for.

@@ -19,23 +19,19 @@ the release stay missed after three release runs: hold at global route (+6.4 ps 
 ps) and the top's cell figure (26,692 routed, under release 1.0's 28,132 but 1.2% over the 26,370
 that the cause record set); the target table below gives each figure.
 
-Release 1.2, which makes the hand-off views accurate and checks them against the routed levels,
-is in progress and not released. Its scripts write Liberty views of both levels with setup, hold
-and clock-to-output as tables over the slew at every input up to the slew limit and over the load
-at every output, and clock-to-output from both the latest and the earliest path. Written from
-release 1.1's routed tile and top, those views pass the new view check (`make check-views`) in all
-138 rows against the routed levels, where release 1.1's own views fail 109, and flat timing and the
-top's sign-off on the tile views agree within the check's bound on every class across the tile
-boundary (`runs/release_1_2.rst`, sections 1 to 3). The LEFs stay as in release 1.1 and pass the
-new `make check-lef`: LEFs with the obstructions opened around the pins stopped the top's global
-route (DRT-0073). The release run of 1.2 on a fresh clone has not ended, so release 1.2 is not released and no
-view of it is judged: the tile has passed sign-off in both windows with release 1.1's figures,
-each also with `signoff run --release`, and the top, on the new tile views, has not. Its ECO
-stage's routes kept violations that the route stage had not (fixed in part by 89eab39; the rest,
-left over from a route stopped by DRT-1231, not yet), and the
-one top built to sign-off in the run, that of 0fbfcc9, failed on setup at SS (-0.8 ps) and on one
-clock pin's slew at TT (`runs/release_1_2.rst`, section 4). Release 1.1 stays the newest
-signed-off release.
+Release 1.2 makes the hand-off views accurate and checks them against the routed levels. Its
+scripts write Liberty views of both levels with setup, hold and clock-to-output as tables over
+the slew at every input up to the slew limit and over the load at every output, and
+clock-to-output from both the latest and the earliest path; the new `make check-views`,
+`make check-lef` and `make check-boundary` hold the views and LEFs to the routed levels
+(`runs/release_1_2.rst`, sections 1 to 3). On the new tile views the top's ECO stage was changed
+at four causes (section 4 of that record): its route runs in sessions of its own, so that a route
+stopped by DRT-1231 leaves nothing behind; delay cells with hold to spare step down on paths short
+of setup; a clock buffer whose loads see a slow edge moves to their middle; the ports take 1 ps
+more hold margin. The release run of 1.2, on a fresh clone whose build was carried from 82c5116
+to c2dbb0a by the stages' content keys (section 5), gave SIGNOFF PASS for the tile in both power
+windows and for the top in the throughput and the transit window (28 passed each; setup +12.4 ps
+at SS, hold +7.86 ps at FF). Release 1.2 is not declared: the top's `--release` run in the transit window, the view and LEF checks and the hand-off on this build had not ended when this was written, hold at FF misses release 1.1's figure by 0.002 ps, and one class of `make check-boundary` is 0.62 ps over its bound (the target table below). Release 1.1 stays the newest declared release.
 
 Release 1.0 is commit 77f73d9, signed off at both levels by the `signoff` command
 (`runs/release_1_0.rst`). The flat timing check, made since then to judge port paths too, fails on
@@ -96,7 +92,36 @@ input budget of 465 ps with a slew margin of 45% at its global route. Its trial 
 in `runs/top/trunk_rebuild.rst`.
 
 Release 1.0 is rebuilt from its own commit: `git checkout 77f73d9 && make -j2 signoff`; release
-1.1 from the commit that declares it, with the same command.
+1.1 from the commit that declares it, 4b9e054, with the same command; release 1.2's build from
+c2dbb0a, or from any later commit with the same design and flow inputs.
+
+### Release 1.2 targets
+
+The targets of release 1.2 (issue: hand-off views checked against the routed blocks), from its
+release run (`runs/release_1_2.rst`, section 5): the build of c2dbb0a, sign-off's figures unless
+marked as the flow's. The commit of each figure is the one whose build made it; the top's
+stages to the detailed route were built at 8f3671c with the same inputs.
+
+| Target | Release 1.1 (daaa08b) | Release 1.2 | Met? | Run, commit |
+|---|---|---|---|---|
+| SIGNOFF PASS, tile, both windows, also with `--release` | pass | pass (26 and 27 passed; 27 each with `--release`) | yes | c2dbb0a |
+| SIGNOFF PASS, top, throughput, also with `--release` | pass | pass (28 passed); `--release`: pass (29 passed) | yes | c2dbb0a |
+| SIGNOFF PASS, top, transit, also with `--release` | pass | pass (28 passed); `--release`: not ended at this commit (the first run was killed for memory) | not judged | c2dbb0a |
+| Top setup at SS, no worse than +11.0 ps | +11.0 ps | +12.4 ps | yes | c2dbb0a |
+| Top hold at FF, no worse than +7.9 ps | +7.862 ps | +7.860 ps | no, by 0.002 ps | c2dbb0a |
+| Tile setup at SS, no worse than +4.6 ps | +4.6 ps | +4.6 ps (4.585) | yes | c2dbb0a |
+| Tile hold at FF, no worse than +11.5 ps | +11.5 ps | +11.5 ps (11.539) | yes | c2dbb0a |
+| Hold cells after the detailed route, at most 100 | 90 | 40 | yes | c2dbb0a |
+| Overflowing edges at global route | 0 | 0 | yes | 8f3671c (flow) |
+| View check at both levels, every class, corner and range end | 109 of 138 rows out | not yet run on this build (`make handoff` follows the make) | not judged | c2dbb0a, `make handoff` |
+| Flat timing against the top's sign-off on the tile views, every class within the bound | 12 of 30 classes out | 29 of 30 within; hold at SS from the top's registers into the tiles +2.62 ps over flat (bound 2 ps) | no | c2dbb0a, `make check-boundary` |
+| LEF check at both levels | pass | not yet run on this build | not judged | c2dbb0a, `make handoff` |
+| Every own check passing | pass | all but `check-boundary` passed | no | c2dbb0a, `make check-own` |
+| Hold at global route, 13 ps (open item of 1.1, flow) | +3.8 ps | +8.0 ps | no | 8f3671c |
+| Top's own routed cells, about 26,370 (open item of 1.1) | 26,692 | 26,568 (0.75% over) | no | c2dbb0a |
+| Top clock slew at TT, at most 60 ps | 26.6 ps | 34.9 ps | yes | c2dbb0a |
+| Top clock skew | 73.3 ps | 102.0 ps | reported; the rise was not looked into | c2dbb0a |
+| `power_mw`, throughput / transit | 179.79 / 200.18 | 179.91 / 200.18 | reported | c2dbb0a |
 
 ### Release 1.1 targets
 
@@ -189,18 +214,27 @@ These were found by runs or by reading, and stay open:
   stage's had none (`runs/release_1_2.rst`, section 4). 37 were the clk trunk's double spacing
   to the M2 rails at pin-access vias that the route stage had made and passed, and 4 more lay at
   the trunk's buffers: the stage now takes the double spacing off the trunk's nets and keeps
-  their wires, and all 41 went. In each run the router stopped on DRT-1231 at the same SE pin,
-  and the next route in the same session began with the count of violations that the stopped
-  route had left (7 of 7, 8 of 8) and kept it to its last pass, the route of every net included;
-  sign-off found no short on the one build judged (drc and lvs passed). Leaving pads off the nets
-  of the violations, taking the pads out again, and routing the nets near the changed cells from
-  the start (which left 2,300 at the stop) did not avoid it; the stage is back as 89eab39 had it,
-  and this stays open. That the violations are left over from the stopped route is read from the
-  counts, not proven.
-- The top's setup at SS is short of release 1.1's +11.0 ps on the new tile views: -0.8 ps at
-  sign-off on the build of 0fbfcc9 (an input of the west link into the skid buffer), and setup
-  before repair at global route reads 69 ps worse than in release 1.1. Its cause was not looked
-  for. The same build broke the clock slew limit at TT on one pin (64.6 ps against 60).
+  their wires, and all 41 went. The rest were left by a route that the router stopped on
+  DRT-1231 at one SE pin (`u_west_end/u_skid/g_entry[5].data[71]`): every later route in the
+  same session began with the stopped route's count and kept it. The stage now routes in
+  sessions of its own from the repair's database (`flow/top/eco_route.tcl`); the first session
+  still stops on DRT-1231 at that pin, and the second, with that pin's net routed from the start,
+  ended with 0 violations in each run since 102072e. Why the router finds no access point for
+  that pin in the first session, when its pin access step reports none missing, was not found.
+- Release 1.2's top holds +7.860 ps at FF, 0.002 ps under release 1.1's +7.862 ps, on a port into
+  a tile; the ECO stage's margin for the ports (9.4 ps) left them at +7.9 ps in its own figures
+  after the route, and sign-off chooses its reference register at each corner alone.
+- `make check-boundary` on release 1.2's build holds 29 of 30 classes within the bound: hold at SS
+  from the top's registers into the tiles reads 2.62 ps more on the tile views than flat (bound
+  2 ps), with 143 ps of slack. The top's inverter into the tile pin is 2.03 ps slower on the view,
+  whose input capacitance is the pin's net inside the tile taken whole; that this is the cause is
+  read from the paths, not measured. A fix to the tile's views reruns the top from its floorplan
+  and is left to the next release.
+- The top's clock skew in sign-off rose from 73.3 ps (release 1.1) to 102.0 ps on the new tile
+  views; the cause was not looked for. The flow's own routed report (`6_route_summary.txt`) reads
+  the top's setup at -4.0 ps where sign-off reads +12.4 ps, since it sources the constraints
+  before it reads the parasitics and so picks the ports' reference register on arrivals without
+  the wires.
 - The top's power grid puts a pair of M7 straps on each tile's centre line, because the sign-off's
   drop analysis draws a tile's whole current at the middle of each of its M6 supply pins. The
   tile draws it along those pins, so the top's figure at the tiles reads high.
