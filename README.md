@@ -42,7 +42,7 @@ its build by up to 14 ps (see the weaknesses).
 ## Targets and results
 
 The table gives each target of the specification against the measured figure of the release run
-of release 1.1, `make -j2 signoff SIGNOFF_FLAGS=--record` on an empty build of daaa08b's inputs
+of release 1.1 (release 1.2's figures are in its own table under Status), `make -j2 signoff SIGNOFF_FLAGS=--record` on an empty build of daaa08b's inputs
 (`runs/release_1_1.rst`, section 10), unless the row names another run, with release 1.0's figure
 beside it. Runs are listed in `runs/index.rst`.
 
@@ -122,6 +122,8 @@ stages to the detailed route were built at 8f3671c with the same inputs.
 | Top clock slew at TT, at most 60 ps | 26.6 ps | 34.9 ps | yes | c2dbb0a |
 | Top clock skew | 73.3 ps | 102.0 ps | reported; the rise was not looked into | c2dbb0a |
 | `power_mw`, throughput / transit | 179.79 / 200.18 | 179.91 / 200.18 | reported | c2dbb0a |
+| Static IR per rail at 1.25 x power virus, 3% | 2.493% VDD, 2.232% VSS | 2.493% VDD, 2.292% VSS (estimate, summed) | yes | c2dbb0a, `make ir-report` |
+| SLVT share of cells, 28% | 22.29% of 196,308 | 22.30% of 196,184 | yes | c2dbb0a, `make check-slvt` |
 
 ### Release 1.1 targets
 
