@@ -350,10 +350,11 @@ particular value during shift.
 ========
 
 Release 1.2's release run (``runs/release_1_2.rst``, section 5, the build of c2dbb0a) gives
-SIGNOFF PASS for the tile and the top in the throughput and the transit power window. The
-views of section 6 are that build's, to be listed with their checksums and the checks that judged
-them in ``runs/handoff_manifest.txt`` by ``make handoff``, which had not run on that build when
-this was written; until it has, the manifest lists release 1.1's views. ``make check-boundary`` on that build holds
+SIGNOFF PASS for the tile and the top in the throughput and the transit power window. Each
+level and window also passed ``signoff run --release`` on that build. The views of section 6 are
+that build's, listed with their checksums and the checks that judged them in
+``runs/handoff_manifest.txt``: ``make check-views`` held them within the bound in all 138 rows and
+``make check-lef`` passed at both levels. ``make check-boundary`` on that build holds
 29 of its 30 classes within the bound; hold at SS from the top's registers into the tiles reads
 2.62 ps more slack on the tile views than flat (+145.78 against +143.16 ps), 0.62 ps over the
 bound. The top's inverter into the tile pin is 2.03 ps slower on the view, which takes the pin's

@@ -468,3 +468,33 @@ The target "no worse than 1.1's +7.9 ps" reads 1.1's figure rounded; 1.1's
 recorded figure is 0.007862 ns and this release's 0.007860 ns, so it is
 missed by 0.002 ps against the record and counted as missed. The clock
 skew grew by 28.7 ps; its cause was not looked for.
+
+The rest of the release procedure ran on the same build at c2dbb0a:
+
+==================================== =========================================
+Step                                  Result
+==================================== =========================================
+``make check-own``, in the make       every check passed but ``check-boundary``:
+                                      29 of 30 classes within the bound; hold at
+                                      SS from the top's registers into the tiles
+                                      +143.16 ps flat, +145.78 ps on the views,
+                                      +2.62 ps over flat against the bound of
+                                      2 ps, the same path and parts as on
+                                      102072e's build (section 4)
+top ``--release``, throughput         SIGNOFF PASS, 29 passed (17:26)
+top ``--release``, transit            the first run was killed by the kernel
+                                      for memory beside four other runs (17:16);
+                                      run again from 17:31: SIGNOFF PASS, 29
+                                      passed (18:13)
+``make ir-report``                    IR SUM PASS: summed 2.493% VDD and 2.292%
+                                      VSS at 1.25 times (``runs/ir_report.rst``)
+``make handoff``                      view check: 138 of 138 rows within the
+                                      bound; LEF check passed at both levels
+                                      (tile 1,180 pins, top 4,953); manifest in
+                                      ``runs/handoff_manifest.txt``
+==================================== =========================================
+
+Release 1.2 is declared on this build with two targets missed: hold at FF
+by 0.002 ps against release 1.1's figure, and the one class of
+``check-boundary`` above, which stays listed with its parts. A fix of the
+latter is in the tile's views and reruns the top from its floorplan.

@@ -31,7 +31,7 @@ of setup; a clock buffer whose loads see a slow edge moves to their middle; the 
 more hold margin. The release run of 1.2, on a fresh clone whose build was carried from 82c5116
 to c2dbb0a by the stages' content keys (section 5), gave SIGNOFF PASS for the tile in both power
 windows and for the top in the throughput and the transit window (28 passed each; setup +12.4 ps
-at SS, hold +7.86 ps at FF). Release 1.2 is not declared: the top's `--release` run in the transit window, the view and LEF checks and the hand-off on this build had not ended when this was written, hold at FF misses release 1.1's figure by 0.002 ps, and one class of `make check-boundary` is 0.62 ps over its bound (the target table below). Release 1.1 stays the newest declared release.
+at SS, hold +7.86 ps at FF). `signoff run --release` passed for each level and window on that build, `make handoff` passed its view check in all 138 rows and its LEF check at both levels, and `make ir-report` passed. Release 1.2 is declared at the commit that adds this sentence; its design and flow inputs equal those of c2dbb0a. Two targets of the release are missed and listed (the target table below): hold at FF is +7.860 ps, 0.002 ps under release 1.1's +7.862 ps, and one class of `make check-boundary` (hold at SS from the top's registers into the tiles, 143 ps of slack) reads 0.62 ps over its bound, so `make check-own` does not pass whole.
 
 Release 1.0 is commit 77f73d9, signed off at both levels by the `signoff` command
 (`runs/release_1_0.rst`). The flat timing check, made since then to judge port paths too, fails on
@@ -106,16 +106,16 @@ stages to the detailed route were built at 8f3671c with the same inputs.
 |---|---|---|---|---|
 | SIGNOFF PASS, tile, both windows, also with `--release` | pass | pass (26 and 27 passed; 27 each with `--release`) | yes | c2dbb0a |
 | SIGNOFF PASS, top, throughput, also with `--release` | pass | pass (28 passed); `--release`: pass (29 passed) | yes | c2dbb0a |
-| SIGNOFF PASS, top, transit, also with `--release` | pass | pass (28 passed); `--release`: not ended at this commit (the first run was killed for memory) | not judged | c2dbb0a |
+| SIGNOFF PASS, top, transit, also with `--release` | pass | pass (28 passed); `--release`: pass (29 passed; a first run was killed for memory beside other runs) | yes | c2dbb0a |
 | Top setup at SS, no worse than +11.0 ps | +11.0 ps | +12.4 ps | yes | c2dbb0a |
 | Top hold at FF, no worse than +7.9 ps | +7.862 ps | +7.860 ps | no, by 0.002 ps | c2dbb0a |
 | Tile setup at SS, no worse than +4.6 ps | +4.6 ps | +4.6 ps (4.585) | yes | c2dbb0a |
 | Tile hold at FF, no worse than +11.5 ps | +11.5 ps | +11.5 ps (11.539) | yes | c2dbb0a |
 | Hold cells after the detailed route, at most 100 | 90 | 40 | yes | c2dbb0a |
 | Overflowing edges at global route | 0 | 0 | yes | 8f3671c (flow) |
-| View check at both levels, every class, corner and range end | 109 of 138 rows out | not yet run on this build (`make handoff` follows the make) | not judged | c2dbb0a, `make handoff` |
+| View check at both levels, every class, corner and range end | 109 of 138 rows out | 138 of 138 rows within the bound; the manifest names it for the SS and FF views | yes | c2dbb0a, `make handoff` |
 | Flat timing against the top's sign-off on the tile views, every class within the bound | 12 of 30 classes out | 29 of 30 within; hold at SS from the top's registers into the tiles +2.62 ps over flat (bound 2 ps) | no | c2dbb0a, `make check-boundary` |
-| LEF check at both levels | pass | not yet run on this build | not judged | c2dbb0a, `make handoff` |
+| LEF check at both levels | pass | pass at both levels (tile 1,180 pins, top 4,953) | yes | c2dbb0a, `make handoff` |
 | Every own check passing | pass | all but `check-boundary` passed | no | c2dbb0a, `make check-own` |
 | Hold at global route, 13 ps (open item of 1.1, flow) | +3.8 ps | +8.0 ps | no | 8f3671c |
 | Top's own routed cells, about 26,370 (open item of 1.1) | 26,692 | 26,568 (0.75% over) | no | c2dbb0a |
