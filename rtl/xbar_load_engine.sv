@@ -31,6 +31,7 @@ module xbar_load_engine
   localparam logic [STEP_BITS-1:0] FINAL_STEP = STEP_BITS'(CHAIN_WORDS + 1 + TILE_COUNT);
 
   logic                                   reset_n;
+  logic                                   axi_reset_n_late;
   logic [CHAIN_WORDS-1:0][CHAIN_BITS-1:0] copy;
   logic                                   copy_clk;
   logic                                   data_clk;
@@ -52,6 +53,18 @@ module xbar_load_engine
     .clk       (clk),
     .rst_n     (rst_n),
     .rst_n_out (reset_n)
+  );
+
+  // rst_n reaches reset_n through three clk registers, and aresetn reaches
+  // axi_reset_n through one aclk register, which spans two clk periods. Two
+  // more clk registers here give both resets the same delay from their
+  // ports, so that the copy sees them overlap only when the ports do.
+  xbar_reset_pipe #(
+    .STAGES (2)
+  ) u_axi_reset_pipe (
+    .clk       (clk),
+    .rst_n     (axi_reset_n),
+    .rst_n_out (axi_reset_n_late)
   );
 
   // ------------------------------------------------------------------------
@@ -103,9 +116,10 @@ module xbar_load_engine
   // Engine copy
   // ------------------------------------------------------------------------
   // No core reset here. The copy follows the master copy while both resets
-  // are asserted, so that it holds the reset masks after power-up, and is
-  // otherwise taken only at the start of a requested load.
-  assign refresh = start_request || (!reset_n && !axi_reset_n);
+  // overlap at the ports, so that it holds the reset masks after power-up
+  // and never a set that was written and not loaded, and is otherwise taken
+  // only at the start of a requested load.
+  assign refresh = start_request || (!reset_n && !axi_reset_n_late);
 
   xbar_clock_gate u_copy_gate (
     .clk         (clk),

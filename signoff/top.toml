@@ -92,11 +92,11 @@ input_ns  = [0.0, 0.416]
 output_ns = [0.0, 0.416]
 
 # In shift the functional ports keep their outside delays, none of them
-# below the smallest functional budget.
+# below the smallest functional budget, the slice side's 375 ps.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 0.083]
+input_ns  = [0.0, 0.375]
 output_ns = [0.0, 0.375]
 
 # The tester drives and samples the scan pins at half the shift period.

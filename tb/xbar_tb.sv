@@ -462,7 +462,7 @@ module xbar_tb;
     logic [41:0] free;
     bit odd;
     odd = send_seq[k][0];
-    free[41:29] = send_seq[k][12:0];
+    free[41:29] = odd ? ~send_seq[k][13:1] : send_seq[k][13:1];
     free[28:0]  = odd ? 29'h0AAAAAAA : 29'h15555555;
     return solve_line(free, loaded_set, number, coherent);
   endfunction
@@ -509,7 +509,7 @@ module xbar_tb;
     flit[127:92] = odd ? 36'hAAAAAAAAA : 36'h555555555;
     flit[91:68]  = '0;
     flit[67:20]  = odd ? 48'hAAAAAAAAAAAA : 48'h555555555555;
-    flit[67:48]  = 20'(send_seq[s]);
+    flit[67:48]  = odd ? ~20'(send_seq[s] >> 1) : 20'(send_seq[s] >> 1);
     flit[19:14]  = dest;
     flit[13:10]  = odd ? 4'hA : 4'h5;
     flit[9:8]    = 2'(source_quadrant);
@@ -705,7 +705,9 @@ module xbar_tb;
     bit matched;
     int used;
     string choices;
-    id = int'(flit[91:68]);
+    logic [23:0] field;
+    field = flit[127] ? ~flit[91:68] : flit[91:68];
+    id = int'(field);
     if (!expect_table.exists(id)) begin
       fail($sformatf("flit %h at %s was not expected (lost, duplicated or injected before a reset)",
                      flit, home_name(h)));
@@ -1020,7 +1022,7 @@ module xbar_tb;
       end
       if (go) begin
         id = (s << 19) | (send_seq[s] & 32'h7FFFF);
-        flit[91:68] = 24'(id);
+        flit[91:68] = flit[127] ? ~24'(id) : 24'(id);
         send_seq[s]++;
         sent_total[s]++;
         send_count[s]--;
@@ -1127,6 +1129,33 @@ module xbar_tb;
     partners_into_reset();
     wait_cycles(cycles);
     release_core_reset();
+  endtask
+
+  // Releases rst_n and asserts aresetn at one instant, so that the AXI reset
+  // follows the core reset with no overlap. aclk rises at odd clk edges, and
+  // aresetn is first sampled low at edge 0 or at edge 1 of rst_n.
+  task automatic core_reset_then_axi_reset(int cycles, bit at_edge1);
+    longint edge0;
+    sync();
+    rst_n = 1'b0;
+    partners_into_reset();
+    wait_cycles(cycles);
+    sync();
+    edge0 = cyc + 10;
+    if ((edge0 % 2 == 0) != at_edge1) edge0++;
+    for (int q = 0; q < PARTNERS; q++) partner_edge0[q] = edge0 + partner_skew[q];
+    while (cyc + 1 < edge0) sync();
+    rst_n = 1'b1;
+    aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    repeat (16) @(posedge aclk);
+    aresetn <= 1'b1;
+    master_set = '0;
+    master_set[423:420] = 4'd8;
   endtask
 
   task automatic axi_reset(int cycles);
@@ -1648,6 +1677,13 @@ module xbar_tb;
     for (int m = 0; m < 6; m++) write_mask(second, m);
     core_reset(18);
     wait_cycles(300);
+
+    // the same, then an AXI reset from edge 0 or edge 1 of the release
+    for (int phase = 0; phase < 2; phase++) begin
+      write_set(second);
+      core_reset_then_axi_reset(18, phase[0]);
+      wait_cycles(300);
+    end
 
     // AXI reset, then a core reset
     axi_reset(16);
