@@ -39,7 +39,7 @@ The block relies on its neighbours for the clocks and resets below.
        ``clk`` cycles of the block.
    * - ``quadrant_id``
      - Static, tied at the chip level. It is set before ``rst_n`` is released and does not
-       change afterwards. It is timed with an input delay of 83 ps for its tie cell and wire.
+       change afterwards. It is bounded as section 6.1 gives.
    * - ``scan_en``
      - 0 in functional operation and 1 in scan shift, with both clocks at 100 MHz.
 

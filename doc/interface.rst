@@ -34,7 +34,8 @@ Each reset must be asserted for at least 16 cycles of its clock. At power-up bot
 asserted together for at least 16 ``clk`` cycles. Edge 0 of a reset is the first rising edge at
 which the reset port is sampled high. Inside the block ``rst_n`` passes three registers, so the
 core domain leaves reset after edge 2. ``aresetn`` passes one register, so the AXI domain leaves
-reset after edge 0 of ``aclk``.
+reset after edge 0 of ``aclk``. Its ready and valid outputs are low from the second ``aclk`` edge
+that samples ``aresetn`` low.
 
 3 Flit format
 =============
@@ -186,13 +187,16 @@ is set and the incoming hold flag is clear), and arbitrates with it from the nex
 Latencies without contention are these. They count the cycles from the one in which the flit is
 valid at the input port to the one in which it is valid at the output port.
 
-====================================================== ========== ========
-Path                                                   Cycles     Limit
-====================================================== ========== ========
-through hop, from one tile's input to its output       2          3
-core injection to the same tile's slice or filter port 4          4
-each further tile on the way                           2          \-
-====================================================== ========== ========
+=================================================================== ========== ========
+Path                                                                Cycles     Limit
+=================================================================== ========== ========
+through hop, from one tile's input to its output                    2          3
+core injection to the same tile's slice or filter port              4          4
+link input to the slice or filter port of the end tile at that link 4          \-
+link input to the other link output, over the express channel       5          \-
+core injection in the end tile to its link output                   6          \-
+each further tile on the way                                        2          \-
+=================================================================== ========== ========
 
 Each tile output moves one flit per cycle, so a tile moves up to four flits per cycle. Each link
 and each express path moves one flit per cycle.
@@ -206,7 +210,8 @@ and each express path moves one flit per cycle.
 The register block is an AXI4-Lite slave on ``aclk`` with 12-bit byte addresses and 32-bit data.
 Its ready outputs are registers. ``s_axi_awready`` and ``s_axi_wready`` are high while no write is
 held and no write response is waiting. An address and data that arrive together are taken in the
-same cycle, and one that arrives first is held, with its ready low, until the other comes. The
+same cycle, and one that arrives first is held, with its own ready low and the other ready high,
+until the other comes. The
 write takes effect at the edge that takes the second of the two, and the response follows in the
 next cycle. ``s_axi_arready`` is high while no read response is waiting, and the read data
 follows in the cycle after the address is taken. Responses are held until taken. Write strobes
@@ -222,7 +227,7 @@ listed, or that is not a multiple of four, gets SLVERR, writes nothing and reads
 ----------------
 
 The registers are these. Each mask is 42 bits, in a low word (bits 31:0) and a high word
-(bits 41:32 in bits 9:0).
+(bits 41:32 in bits 9:0). Bits that a register does not list read 0 and ignore writes.
 
 ========== ==================== ====== ===== ===============================================
 Address    Name                 Access Reset Content
@@ -243,7 +248,9 @@ Address    Name                 Access Reset Content
 
 A write to a mask, to ``AGE_LIMIT`` or to ``CONTROL`` with ``LOAD`` set while ``BUSY`` is 1 gets
 SLVERR and changes nothing. ``BUSY`` is also 1 while the engine resends its copy after a core
-reset (section 10.1), so such a write gets SLVERR then too.
+reset (section 10.1), so such a write gets SLVERR then too. A read taken at edge 6 to edge 22 of
+``rst_n`` returns ``BUSY`` 1. While ``rst_n`` is low and before edge 6 ``BUSY`` is 1 only while a
+requested load is unfinished, and writes are judged by it.
 
 An error bit is set within 24 ``clk`` cycles of its event. The event of a link end's drop is the
 cycle in which the flit reaches the head of its skid buffer, which under traffic can be later
@@ -267,13 +274,17 @@ the master copy into the load engine's own registers in its first cycle, then se
 down a chain through the eight tiles, west to east, in eight words of 53 bits. The chain carries a
 hold flag ahead of the words. While a tile's hold flag is set, no flit moves from the tile's
 input buffers into hashing. So every flit is hashed with one whole set of masks, old or new.
+Counted in ``clk`` edges from the ``aclk`` edge that takes the write of ``LOAD``, the hold flag of
+tile ``t`` is set at edge 2 + ``t`` and cleared at edge 11 + ``t``, and a read taken at edge 22 or
+later returns ``BUSY`` 0.
 Through traffic and flits already past the input buffer keep moving during a load. A load that
 has started always completes, and ``BUSY`` returns to 0 under 40 ``clk`` cycles after the write
 that started it.
 
 The load engine's copy is not cleared by the core reset. It is refreshed from the master copy
-only at the start of a load that software requests, and in every cycle in which both resets are
-asserted. After every core reset the engine sends its copy into the tiles again, and until that
+only at the start of a load that software requests, and when both resets overlap at the ports,
+that is when a ``clk`` edge samples ``rst_n`` low and the last ``aclk`` edge at or before it
+sampled ``aresetn`` low. The copy then takes the master copy's reset values. After every core reset the engine sends its copy into the tiles again, and until that
 load has passed a tile the tile's hold flag stays set. So a core reset keeps the masks that were
 last loaded, even if software has written new ones without loading them.
 
@@ -296,7 +307,7 @@ buffers until their tile has the masks.
 
 ``aresetn`` low with ``rst_n`` high returns the registers to their reset values and abandons an
 AXI transfer in progress. Traffic, the load engine and the tiles' masks are not affected, and a
-load that has started completes. ``BUSY`` reads 1 until that load has finished.
+load that has started completes. A load that was requested and has not started is dropped. ``BUSY`` reads 1 until that load has finished.
 
 10.3 First access after a reset
 -------------------------------

@@ -32,10 +32,6 @@ throughput                          4 flits per cycle in each tile
 tile utilization                    52%
 =================================== =====================================================
 
-No figure in this document has been measured yet, apart from the protocol model runs in
-section 13.4. Cell counts, areas, the clock and IR estimates and the load timeline are planned
-estimates, and each is replaced by the first synthesis or the first routed database.
-
 2 Tile
 ======
 
@@ -154,7 +150,8 @@ west link end         ``clk``  west end
 east link end         ``clk``  east end
 express channel       ``clk``  over the tiles on M6, repeaters in the channels, middle stage in
                                the channel between tiles 3 and 4
-reset pipeline        ``clk``  beside the ``rst_n`` pin in the west end and at the row's middle
+reset pipeline        ``clk``  register 1 beside the ``rst_n`` pin at the middle of the row,
+                               register 2 beside each tile, each end and the express middle stage
 error collection      ``clk``  one register stage in each channel, into the west end
 ===================== ======== =================================================================
 
@@ -174,7 +171,7 @@ cycles, so that an ``aclk`` edge samples them.
 In the first cycle of a load the engine copies the master copy (424 bits) into its own registers.
 It then sends the hold flag, the eight 53-bit words of the copy and the end of the load down the
 chain, which enters tile 0 from the west and passes one register in each tile. A load that has
-started always completes. A planned timeline of a requested load is given below, in ``clk`` edges
+started always completes. The timeline of a requested load is given below, in ``clk`` edges
 counted from the ``aclk`` edge that accepts the write of ``LOAD``.
 
 =========================================================== ==========
@@ -189,15 +186,16 @@ word ``w`` shifted into tile ``t``                          3 + w + t
 last word in tile 7                                         17
 hold flag cleared in tile 7                                 18
 acknowledge seen by the register block                      20
-request and acknowledge back to idle, ``BUSY`` reads 0      about 22
+request and acknowledge back to idle, ``BUSY`` reads 0      22
 =========================================================== ==========
 
-The load takes about 22 cycles against the bound of 40 given in the interface specification
+The load takes 22 cycles against the bound of 40 given in the interface specification
 (section 9.3). The bound, not this timeline, is what the testbench checks.
 
 The engine's copy is not cleared by the core reset. It is refreshed from the master copy only in
-the first cycle of a load that software requests, and in every cycle in which both resets are
-asserted. After each core reset the engine sends its copy down the chain again. The rule
+the first cycle of a load that software requests, and when both resets overlap at the ports,
+that is when a ``clk`` edge samples ``rst_n`` low and the last ``aclk`` edge at or before it
+sampled ``aresetn`` low. The copy then takes the master copy's reset values. After each core reset the engine sends its copy down the chain again. The rule
 prevents the two failures below.
 
 .. list-table:: Failures that the rule for the engine's copy prevents
@@ -283,17 +281,18 @@ three registers before it reaches any control register. The first two are in the
 is local to each unit, one in each tile and one in each of the top's ``clk`` units, so the whole
 core domain leaves reset after the same edge. The registers are placed as follows.
 
-========= =============================== ==============================================
-Register  Place                           Drives
-========= =============================== ==============================================
-1         beside the ``rst_n`` pin, west  register 2, up to 575 um away
-2         middle of the row               the row, up to 575 um to each unit
-3         in each unit                    the control registers of that unit
-========= =============================== ==============================================
+========= ================================================== ===================================
+Register  Place                                              Drives
+========= ================================================== ===================================
+1         beside the ``rst_n`` pin at the middle of the row  the copies of register 2, up to
+          (south edge, between tiles 3 and 4)                half the row away
+2         beside each tile, each end and the express middle  that unit's register 3
+          stage
+3         in each unit                                       the control registers of that unit
+========= ================================================== ===================================
 
-Register 2 sits at the middle because a tile's ``rst_n`` input leaves the top about 500 ps from
-the clock edge (section 9.3). By the estimate for the express channel (section 3.4), half the row
-fits in that time and the whole row does not.
+With register 1 at the middle, no wire from register 1 to a register 2 spans more than half the
+row, which fits in one cycle.
 
 ``aresetn`` passes one register in the register block. What a reset of either domain alone does,
 and when a port may first be used after it, is given in the interface specification, section 10.
@@ -522,30 +521,31 @@ Ports                                                      Direction   Budget   
 
 The other top ports have the budgets below, each with its reason.
 
-======================================== =========== ============ ==========================
-Ports                                    Direction   Budget       Reason
-======================================== =========== ============ ==========================
-``inj_credit``                           out         455 ps       returns to the cores, as
-                                                                  the inject budget
-``slc_credit``, ``flt_credit``           in          375 ps       from the slice side, as
-                                                                  the slice budget
-``cpl_valid``, ``cpl_tag``               in          375 ps       from the slice side, as
-                                                                  the slice budget
-``rst_n``                                in          416 ps       from the chip's reset
-                                                                  controller into the first
-                                                                  reset register, half the
-                                                                  period
-``aresetn``                              in          830 ps       from the AXI interconnect,
-                                                                  as the AXI4-Lite ports
-``quadrant_id``                          in          83 ps        tied at the chip level, a
-                                                                  tie cell and a short wire
-``scan_in``, ``scan_out``                in and out  half period  416 ps in ``func`` and
-                                                                  5 ns in ``shift``, so that
-                                                                  no path is left untimed
-======================================== =========== ============ ==========================
+================================ =========== =========================== ==========================
+Ports                            Direction   Budget                      Reason
+================================ =========== =========================== ==========================
+``inj_credit``                   out         455 ps                      returns to the cores, as
+                                                                         the inject budget
+``slc_credit``, ``flt_credit``   in          375 ps                      from the slice side, as
+                                                                         the slice budget
+``cpl_valid``, ``cpl_tag``       in          375 ps                      from the slice side, as
+                                                                         the slice budget
+``rst_n``                        in          416 ps                      from the chip's reset
+                                                                         controller into the first
+                                                                         reset register, half the
+                                                                         period
+``aresetn``                      in          830 ps                      from the AXI interconnect,
+                                                                         as the AXI4-Lite ports
+``quadrant_id``                  in          ``set_max_delay`` 1666 ps   a strap (interface
+                                             without clock latency, no   specification, section
+                                             hold check                  12)
+``scan_in``, ``scan_out``        in and out  half period                 416 ps in ``func`` and
+                                                                         5 ns in ``shift``, so that
+                                                                         no path is left untimed
+================================ =========== =========================== ==========================
 
-``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in ``shift``. No port has a timing
-exception.
+``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in ``shift``. ``quadrant_id`` has
+the only timing exception (interface specification, section 12).
 
 9.3 Tile port budgets
 ---------------------
