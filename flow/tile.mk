@@ -46,10 +46,12 @@ TILE_INPUTS_abstract  := flow/tile/abstract.tcl flow/common/view_tables.tcl flow
 .PHONY: tile-inputs
 tile-inputs:
 
+# Each make writes its own temporary file, since two makes of the tree (a
+# level's sign-off beside the top's stages) check the same stages at once.
 $(TILE_BUILD)/%.sum: tile-inputs
 	@mkdir -p $(@D)
-	@sha256sum $(TILE_INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(TILE_INPUTS_$*) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -35,8 +35,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 # nothing.
 define top-key
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+	@new=$$(mktemp $@.XXXXXX); { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F) changed"; fi
 endef
 
 # The flow's synthesis copies constraints/top_flow.sdc into the results, and
