@@ -64,6 +64,8 @@ top release 1.1 r3    top    sign-off         +11.0     0         +7.9     0    
 top 1.2 102072e       top    sign-off         +13.8     0         +7.1     0        0      4,882 um2
 tile release 1.2      tile   sign-off         +4.6      0         +11.5    0        0      3,939 um2
 top release 1.2       top    sign-off         +12.4     0         +7.9     0        0      4,882 um2
+tile reset mend       tile   sign-off         +4.6      0         +11.5    0        0      3,939 um2
+top reset mend        top    sign-off, part   +12.9     0         +7.9     0        0
 ===================== ====== ================ ========= ========= ======== ======== ====== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
@@ -104,7 +106,9 @@ The views of release 1.2's scripts were first judged on that build without a new
 release run at 102072e, whose sign-off failed only on one clock pin's slew at TT (section 4 of
 that record); ``release 1.2`` is that run at c2dbb0a (section 5), with the top's stages to the
 detailed route built at 8f3671c and its global route's overflow; the top's hold there is
-+7.860 ps. Overflow is the global router's count of overflowing
++7.860 ps. ``reset mend`` is the layout of the load engine's reset mend on the alternating
+power virus (``runs/reset_mend.rst``); its top failed ``ir`` alone among the groups that had ended.
+Overflow is the global router's count of overflowing
 edges. The top's first two placements used a
 stand-in abstract of the tile, so their figures are
 estimates. Records are in ``runs/tile/`` and ``runs/top/``, and the project's own checks are

@@ -17,7 +17,7 @@ tile,excepted_endpoints,0
 tile,exceptions,2
 tile,hold_slack_ns,0.011539
 tile,period_ns,0.833
-tile,power_mw,20.0657
+tile,power_mw,24.3352
 tile,setup_slack_ns,0.004585
 tile,synth_cells,17107
 tile,timed_endpoints,24556

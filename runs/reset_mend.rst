@@ -1,0 +1,147 @@
+Layout of the reset mend
+========================
+
+This layout carries the load engine's mend for the overlap of the two resets, the locked
+testbench whose workload alternates its data, and the shift mode's port bound of 375 ps. Both
+levels were built from an empty build folder and signed off in both power windows on the new
+workload.
+
+1 Changes
+---------
+
+The load engine refreshed its copy of the masks on ``!reset_n && !axi_reset_n``. ``reset_n``
+is ``rst_n`` after three ``clk`` registers and ``axi_reset_n`` is ``aresetn`` after one ``aclk``
+register, so the two internal resets overlapped for a cycle when an AXI reset began as a core
+reset ended, although the ports never did. The copy then took a written, unloaded mask set and
+the resend after the core reset carried it into every tile. Two ``clk`` registers
+(``u_load_engine/u_axi_reset_pipe``) now delay ``axi_reset_n`` before it meets ``reset_n``, so
+both resets reach the engine three ``clk`` cycles after their ports.
+
+The locked testbench's ``core_reset`` run makes that case with the AXI reset first sampled at
+edge 0 and at edge 1 of ``rst_n``. Every top bench run passes on the mended RTL
+(``make bench``, Verilator):
+
+================ =========== =======
+Run              Result      Cycles
+================ =========== =======
+workload         BENCH PASS  4964
+core_reset       BENCH PASS  3376
+axi_reset        BENCH PASS  2044
+mask_load        BENCH PASS  2090
+other eight runs BENCH PASS
+================ =========== =======
+
+The run on the RTL before the mend was not repeated here. The sign-off's function groups (lock,
+design, bench, coverage and mutants) passed on the mended RTL at the top.
+
+The workload of the locked testbench sends each flit's number and its complement on alternate
+flits, and the two counts in the address and link fields as pair numbers inverted in the odd
+flit. The windows are unchanged (throughput 276.556 to 2443.189 ns, transit to 4110.022 ns).
+
+2 The run
+---------
+
+The run began at 00:53 on 2026-12-24 with ``make tile-abstract`` in an empty build folder, on
+the inputs of commit 8739700 (the tile's inputs equal release 1.2's). The stages ran as below,
+four threads a flow session and twelve for the top's routes.
+
+================================ ===== ===== ============================================
+Part                             Start End   Result
+================================ ===== ===== ============================================
+tile, synthesis to views         00:53 02:32 setup +4.9 ps at SS, hold +11.6 ps at FF
+                                             (flow's figures)
+top synthesis                    01:18 01:19 on the mended RTL
+tile sign-off, throughput        02:36 02:51 failed only ``record``: power 24.335 mW
+                                             against the recorded 20.066 mW
+tile sign-off, both windows      02:52 03:29 SIGNOFF PASS (27 passed with ``--record``,
+                                             28 in the transit window)
+top floorplan to global route    02:38 03:13 0 overflowing edges; setup +0.5 ps, hold
+                                             +2.5 ps
+top detailed route               03:13 04:14 0 violations
+top ECO stage                    04:14 04:50 244 hold pads; its route ended with 0
+                                             violations in the first session
+top final and GDS                04:50 04:56 setup +11.1 ps at SS, hold +7.9 ps at FF
+                                             (flow's figures)
+================================ ===== ===== ============================================
+
+The first tile sign-off was started beside the top's ``make top-grt``. Both makes rewrote the
+tile's stage checksums through one temporary file, so the top's make failed at once and the
+tile's synthesis checksum got a new date with the same content, which started the tile's stages
+again from synthesis. That make was stopped in placement, the stamps were set back in stage
+order by hand, since no input had changed, and the top's make was started again. The tile's
+synthesized netlist and floorplan of this build are therefore those of the second synthesis, and
+its ``3_place.odb`` is missing; the views, the routed database and the sign-off come from the
+first pass. Commit ffc59db gives each make a temporary file of its own. The sign-off's
+equivalence check passed between the second synthesis netlist and the routed tile.
+
+The top's global route put in hold pads in four rounds (116, 28, 4 and 0 cells) and left 17
+endpoints under their margin. Release 1.2's global route put in 63 and left 7. After the detailed
+route the extracted top read setup +1.6 ps at SS and hold -1.4 ps at FF in the ECO stage, which
+then padded 245 endpoints under the ports' margin (release 1.2: 41 pads), stepped 14 delay cells
+down on paths under 16 ps of setup and upsized 4 drivers. The first route session found every
+pin; release 1.2's runs stopped there on DRT-1231.
+
+3 Results
+---------
+
+The sign-off runs of the top began at 05:20 (throughput) and 05:21 (transit), with ``--record``,
+beside the top's view sessions and the own checks. The table compares them with release 1.2's
+release run.
+
+===================================== ================= ========================================
+Figure                                Release 1.2       This layout
+===================================== ================= ========================================
+tile, sign-off                        PASS              PASS in both windows
+tile setup at SS / hold at FF         +4.6 / +11.5 ps   +4.6 / +11.5 ps
+tile placed cells                     21,202            21,202
+top global route, setup / hold        +0.4 / +8.0 ps    +0.5 / +2.5 ps (flow)
+top hold pads, global route / ECO     63 / 40           148 / 244
+top setup at SS / hold at FF          +12.4 / +7.86 ps  +12.9 / +7.9 ps in both windows (worst
+                                                        path of sign-off's reports)
+top own cells, routed (flow)          26,568            26,782
+SLVT share, both levels               22.30%            22.28% of 196,398 cells
+===================================== ================= ========================================
+
+Both top runs passed every group that had ended when this record was written except ``ir``:
+lock, size, design, structure, crossings, equiv, placement, bench, grid, rtl, parasitics,
+electrical, corners, slack, coverage, macros, power, gatesim, routing, lvs and mutants. The
+``core_reset`` runs of the bench and of the netlist simulation passed, so the locked pending rows
+for them are not needed.
+
+4 Power and IR drop on the alternating workload
+-----------------------------------------------
+
+The tile's power in its own sign-off run rose from 20.066 to 24.335 mW in the throughput window
+and to 24.364 mW in the transit window (clock 4.05 mW). Its drop fell slightly, to 0.445% on both
+rails, with its worst points at the inject clock buffers. The top counts each tile with the
+24.36 mW of the tile's run at one load node at the tile's centre.
+
+==== ========== ================== ============================== =========
+Rail Window     Top drop at 1 x    Worst place                    Limit
+==== ========== ================== ============================== =========
+VDD  throughput 1.810% (12.7 mV)   ``g_tile[5].u_tile``           1.6%
+VSS  throughput under 1.6%         \-                             1.6%
+VDD  transit    1.886% (13.2 mV)   ``g_tile[5].u_tile``           1.6%
+VSS  transit    1.799% (12.6 mV)   ``u_express_east_middle``      1.6%
+==== ========== ================== ============================== =========
+
+Tile and top added, worse window of each, and scaled by 1.25 give 2.91% on VDD and 2.81% on VSS
+against the requirement's 3%. That sum was made by hand from the sign-off figures;
+``make check-ir`` and ``make ir-report`` had not run on this build when this record was written.
+The top's figures rest on the sign-off's single load node a tile, which reads higher than the
+tile's spread load would.
+
+5 Misses and what was not run
+-----------------------------
+
+- The top fails sign-off's ``ir`` in both windows against its share of 1.6%. The rows stand in
+  ``signoff/pending``; no grid change was tried for this layout.
+- Hold pads after the detailed route, 244, miss release 1.2's target of at most 100, and hold at
+  global route, +2.5 ps, misses 13 ps. The cause was not looked for.
+- ``check-scan-top`` timed out (30 minutes of simulation) beside the two sign-off runs and the
+  view sessions, and was started again alone; ``check-flat``, ``check-boundary``,
+  ``check-levels``, ``check-ir``, ``make ir-report``, ``make handoff`` and the ``--release``
+  runs had not run on this build when this record was written. ``check-reset-x``,
+  ``check-scan-tile``, ``check-slvt``, ``check-floorplan-top``, ``check-express`` and ``make
+  bench`` passed.
+- The run on the RTL before the mend, which the locked bench fails, was not repeated.

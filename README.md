@@ -33,6 +33,14 @@ to c2dbb0a by the stages' content keys (section 5), gave SIGNOFF PASS for the ti
 windows and for the top in the throughput and the transit window (28 passed each; setup +12.4 ps
 at SS, hold +7.86 ps at FF). `signoff run --release` passed for each level and window on that build, `make handoff` passed its view check in all 138 rows and its LEF check at both levels, and `make ir-report` passed. Release 1.2 is declared at the commit that adds this sentence; its design and flow inputs equal those of c2dbb0a. Two targets of the release are missed and listed (the target table below): hold at FF is +7.860 ps, 0.002 ps under release 1.1's +7.862 ps, and one class of `make check-boundary` (hold at SS from the top's registers into the tiles, 143 ps of slack) reads 0.62 ps over its bound, so `make check-own` does not pass whole.
 
+The current layout, built after release 1.2 on the mended load engine and the locked testbench
+whose power virus alternates its data, is not signed off: the tile passes sign-off in both power
+windows, and the top fails `ir` alone among the groups that had ended, with 1.886% of drop on VDD
+and 1.799% on VSS at 1 x in the transit window against its share of 1.6%, since each tile now
+draws 24.36 mW against 20.07 mW. Tile and top added and scaled to 1.25 x stay within the
+requirement's 3% per rail. The two rows stand in `signoff/pending` (see "Layout of the reset mend"
+below and `runs/reset_mend.rst`).
+
 Release 1.0 is commit 77f73d9, signed off at both levels by the `signoff` command
 (`runs/release_1_0.rst`). The flat timing check, made since then to judge port paths too, fails on
 its build by up to 14 ps (see the weaknesses).
@@ -94,6 +102,30 @@ in `runs/top/trunk_rebuild.rst`.
 Release 1.0 is rebuilt from its own commit: `git checkout 77f73d9 && make -j2 signoff`; release
 1.1 from the commit that declares it, 4b9e054, with the same command; release 1.2's build from
 c2dbb0a, or from any later commit with the same design and flow inputs.
+
+### Layout of the reset mend
+
+The current layout carries the load engine's mend for the overlap of the two resets (the copy of
+the masks is refreshed when both resets overlap at the ports), the locked testbench whose
+power-virus workload alternates its data, and the shift mode's port bound of 375 ps. Both levels
+were built on those inputs from an empty build folder (`runs/reset_mend.rst`); the table gives
+sign-off's figures on that build unless marked as the flow's.
+
+| Target | Release 1.2 (c2dbb0a) | This layout | Met? |
+|---|---|---|---|
+| SIGNOFF PASS, tile, both windows | pass | pass (27 passed with `--record`; 28 in the transit window) | yes |
+| SIGNOFF PASS, top, both windows | pass | fails `ir` in both windows (VDD and VSS's shares of 1.6%, listed in `signoff/pending`); every other group that had ended passed, and `drc`, `clocks`, `sdc`, `constrained`, `exceptions`, `levels`, `goals` and `record` had not ended when this row was written | no |
+| Tile setup at SS / hold at FF | +4.6 / +11.5 ps | +4.6 / +11.5 ps | yes |
+| Top setup at SS / hold at FF | +12.4 / +7.86 ps | +12.9 / +7.9 ps (worst path in sign-off's reports, both windows) | yes |
+| Power of the tile, throughput / transit | 20.07 / 20.10 mW | 24.34 / 24.36 mW | reported |
+| Top static IR at 1 x, share 1.6% (VDD / VSS) | 1.541% / 1.405% (transit) | 1.810% / 1.6% or less (throughput), 1.886% / 1.799% (transit) | no |
+| Tile static IR at 1 x, share 0.8% | 0.454% | 0.445% | yes |
+| Static IR per rail at 1.25 x, summed, 3% | 2.493% / 2.292% | 2.91% / 2.81% (worse window of each level added by hand from the sign-off figures, the top's resting on one load node a tile; `make check-ir` not yet run on this build) | yes, by the hand sum |
+| Overflowing edges at global route (flow) | 0 | 0 | yes |
+| Hold at global route, 13 ps (flow) | +8.0 ps | +2.5 ps | no |
+| Hold cells after the detailed route, at most 100 | 40 | 244 | no |
+| Top's own routed cells (flow) | 26,568 | 26,782 | reported |
+| SLVT share, 28% | 22.30% | 22.28% of 196,398 cells | yes |
 
 ### Release 1.2 targets
 
@@ -240,6 +272,15 @@ These were found by runs or by reading, and stay open:
 - The top's power grid puts a pair of M7 straps on each tile's centre line, because the sign-off's
   drop analysis draws a tile's whole current at the middle of each of its M6 supply pins. The
   tile draws it along those pins, so the top's figure at the tiles reads high.
+- The power virus with alternating data raised the tile's power by 21% (20.07 to 24.36 mW), and
+  the top's drop at 1 x to 1.886% on VDD and 1.799% on VSS in the transit window, over its share
+  of 1.6%. The top's worst points are the load node at tile 5's centre and the express channel's
+  middle stage. The grid was not changed for this layout; the power grid study
+  (`runs/top/power_grid.rst`) found little left in wider straps, and the bumps are the chip's.
+- The reset mend's layout put in 244 hold pads after the detailed route (release 1.2: 40), and its
+  global route ended at +2.5 ps of hold (release 1.2: +8.0 ps) with 17 endpoints under their
+  margin. The only design change is two registers in the load engine; why the pads rose was not
+  looked for.
 - One mutant of the top survives the bench, in the load engine's step counter. With it the
   counter rests at 18 instead of 0 between loads, and nothing reads the counter while no load
   runs, so no output changes. The mutant check cannot prove this on the whole top in its time.
