@@ -65,7 +65,7 @@ top 1.2 102072e       top    sign-off         +13.8     0         +7.1     0    
 tile release 1.2      tile   sign-off         +4.6      0         +11.5    0        0      3,939 um2
 top release 1.2       top    sign-off         +12.4     0         +7.9     0        0      4,882 um2
 tile reset mend       tile   sign-off         +4.6      0         +11.5    0        0      3,939 um2
-top reset mend        top    sign-off, part   +12.9     0         +7.9     0        0
+top reset mend        top    sign-off         +12.9     0         +7.9     0        0      4,882 um2
 ===================== ====== ================ ========= ========= ======== ======== ====== ===========
 
 The tile runs up to the first clock tree had 8 ordering-table entries a source, and every later
@@ -107,7 +107,7 @@ release run at 102072e, whose sign-off failed only on one clock pin's slew at TT
 that record); ``release 1.2`` is that run at c2dbb0a (section 5), with the top's stages to the
 detailed route built at 8f3671c and its global route's overflow; the top's hold there is
 +7.860 ps. ``reset mend`` is the layout of the load engine's reset mend on the alternating
-power virus (``runs/reset_mend.rst``); its top failed ``ir`` alone among the groups that had ended.
+power virus (``runs/reset_mend.rst``); its top failed ``ir`` alone in both windows.
 Overflow is the global router's count of overflowing
 edges. The top's first two placements used a
 stand-in abstract of the tile, so their figures are

@@ -96,15 +96,20 @@ tile setup at SS / hold at FF         +4.6 / +11.5 ps   +4.6 / +11.5 ps
 tile placed cells                     21,202            21,202
 top global route, setup / hold        +0.4 / +8.0 ps    +0.5 / +2.5 ps (flow)
 top hold pads, global route / ECO     63 / 40           148 / 244
-top setup at SS / hold at FF          +12.4 / +7.86 ps  +12.9 / +7.9 ps in both windows (worst
-                                                        path of sign-off's reports)
+top setup at SS / hold at FF          +12.4 / +7.86 ps  +12.889 / +7.943 ps in both windows
 top own cells, routed (flow)          26,568            26,782
+top clock skew                        102.0 ps          64.4 ps
+top power, throughput / transit       179.91 /          218.85 / 248.30 mW
+                                      200.18 mW
 SLVT share, both levels               22.30%            22.28% of 196,398 cells
 ===================================== ================= ========================================
 
-Both top runs passed every group that had ended when this record was written except ``ir``:
-lock, size, design, structure, crossings, equiv, placement, bench, grid, rtl, parasitics,
-electrical, corners, slack, coverage, macros, power, gatesim, routing, lvs and mutants. The
+Both top runs ended at 06:39 with SIGNOFF FAIL on ``ir`` alone, 28 groups passed each::
+
+    SIGNOFF FAIL top-throughput (not signed off): 28 passed; failed: ir
+    SIGNOFF FAIL top-transit (not signed off): 28 passed; failed: ir
+
+The
 ``core_reset`` runs of the bench and of the netlist simulation passed, so the locked pending rows
 for them are not needed.
 
@@ -120,14 +125,14 @@ rails, with its worst points at the inject clock buffers. The top counts each ti
 Rail Window     Top drop at 1 x    Worst place                    Limit
 ==== ========== ================== ============================== =========
 VDD  throughput 1.810% (12.7 mV)   ``g_tile[5].u_tile``           1.6%
-VSS  throughput under 1.6%         \-                             1.6%
+VSS  throughput 1.594% (11.2 mV)   ``g_tile[7].u_tile``           1.6%
 VDD  transit    1.886% (13.2 mV)   ``g_tile[5].u_tile``           1.6%
 VSS  transit    1.799% (12.6 mV)   ``u_express_east_middle``      1.6%
 ==== ========== ================== ============================== =========
 
-Tile and top added, worse window of each, and scaled by 1.25 give 2.91% on VDD and 2.81% on VSS
-against the requirement's 3%. That sum was made by hand from the sign-off figures;
-``make check-ir`` and ``make ir-report`` had not run on this build when this record was written.
+Tile and top added, worse window of each, and scaled by 1.25 give 2.908% on VDD and 2.805% on
+VSS against the requirement's 3% (``make check-ir``: IR SUM PASS). ``make ir-report`` had not run
+on this build when this record was written.
 The top's figures rest on the sign-off's single load node a tile, which reads higher than the
 tile's spread load would.
 
@@ -139,9 +144,9 @@ tile's spread load would.
 - Hold pads after the detailed route, 244, miss release 1.2's target of at most 100, and hold at
   global route, +2.5 ps, misses 13 ps. The cause was not looked for.
 - ``check-scan-top`` timed out (30 minutes of simulation) beside the two sign-off runs and the
-  view sessions, and was started again alone; ``check-flat``, ``check-boundary``,
-  ``check-levels``, ``check-ir``, ``make ir-report``, ``make handoff`` and the ``--release``
-  runs had not run on this build when this record was written. ``check-reset-x``,
+  view sessions, and was started again; ``check-flat``, ``check-boundary``, ``check-levels``,
+  ``make ir-report``, ``make handoff`` and the ``--release`` runs had not ended on this build
+  when this record was written. ``check-ir``, ``check-reset-x``,
   ``check-scan-tile``, ``check-slvt``, ``check-floorplan-top``, ``check-express`` and ``make
   bench`` passed.
 - The run on the RTL before the mend, which the locked bench fails, was not repeated.

@@ -35,10 +35,11 @@ at SS, hold +7.86 ps at FF). `signoff run --release` passed for each level and w
 
 The current layout, built after release 1.2 on the mended load engine and the locked testbench
 whose power virus alternates its data, is not signed off: the tile passes sign-off in both power
-windows, and the top fails `ir` alone among the groups that had ended, with 1.886% of drop on VDD
+windows, and the top fails `ir` alone in both (28 passed each), with 1.886% of drop on VDD
 and 1.799% on VSS at 1 x in the transit window against its share of 1.6%, since each tile now
 draws 24.36 mW against 20.07 mW. Tile and top added and scaled to 1.25 x stay within the
-requirement's 3% per rail. The two rows stand in `signoff/pending` (see "Layout of the reset mend"
+requirement's 3% per rail (2.908% on VDD and 2.805% on VSS, `make check-ir`). Top setup is +12.9 ps
+at SS and hold +7.94 ps at FF. The two rows stand in `signoff/pending` (see "Layout of the reset mend"
 below and `runs/reset_mend.rst`).
 
 Release 1.0 is commit 77f73d9, signed off at both levels by the `signoff` command
@@ -114,13 +115,15 @@ sign-off's figures on that build unless marked as the flow's.
 | Target | Release 1.2 (c2dbb0a) | This layout | Met? |
 |---|---|---|---|
 | SIGNOFF PASS, tile, both windows | pass | pass (27 passed with `--record`; 28 in the transit window) | yes |
-| SIGNOFF PASS, top, both windows | pass | fails `ir` in both windows (VDD and VSS's shares of 1.6%, listed in `signoff/pending`); every other group that had ended passed, and `drc`, `clocks`, `sdc`, `constrained`, `exceptions`, `levels`, `goals` and `record` had not ended when this row was written | no |
+| SIGNOFF PASS, top, both windows | pass | SIGNOFF FAIL in both windows on `ir` alone (28 passed each, with `--record`); the two rows stand in `signoff/pending` | no |
 | Tile setup at SS / hold at FF | +4.6 / +11.5 ps | +4.6 / +11.5 ps | yes |
-| Top setup at SS / hold at FF | +12.4 / +7.86 ps | +12.9 / +7.9 ps (worst path in sign-off's reports, both windows) | yes |
+| Top setup at SS / hold at FF | +12.4 / +7.86 ps | +12.9 / +7.94 ps, both windows | yes |
+| Top clock skew | 102.0 ps | 64.4 ps | reported |
+| Top power, throughput / transit | 179.91 / 200.18 mW | 218.85 / 248.30 mW | reported |
 | Power of the tile, throughput / transit | 20.07 / 20.10 mW | 24.34 / 24.36 mW | reported |
-| Top static IR at 1 x, share 1.6% (VDD / VSS) | 1.541% / 1.405% (transit) | 1.810% / 1.6% or less (throughput), 1.886% / 1.799% (transit) | no |
+| Top static IR at 1 x, share 1.6% (VDD / VSS) | 1.541% / 1.405% (transit) | 1.810% / 1.594% (throughput), 1.886% / 1.799% (transit) | no |
 | Tile static IR at 1 x, share 0.8% | 0.454% | 0.445% | yes |
-| Static IR per rail at 1.25 x, summed, 3% | 2.493% / 2.292% | 2.91% / 2.81% (worse window of each level added by hand from the sign-off figures, the top's resting on one load node a tile; `make check-ir` not yet run on this build) | yes, by the hand sum |
+| Static IR per rail at 1.25 x, summed, 3% | 2.493% / 2.292% | 2.908% / 2.805% (estimate: the top's drop rests on one load node a tile; `make check-ir`) | yes |
 | Overflowing edges at global route (flow) | 0 | 0 | yes |
 | Hold at global route, 13 ps (flow) | +8.0 ps | +2.5 ps | no |
 | Hold cells after the detailed route, at most 100 | 40 | 244 | no |
