@@ -131,8 +131,9 @@ VSS  transit    1.799% (12.6 mV)   ``u_express_east_middle``      1.6%
 ==== ========== ================== ============================== =========
 
 Tile and top added, worse window of each, and scaled by 1.25 give 2.908% on VDD and 2.805% on
-VSS against the requirement's 3% (``make check-ir``: IR SUM PASS). ``make ir-report`` had not run
-on this build when this record was written.
+VSS against the requirement's 3% (``make check-ir``: IR SUM PASS). ``runs/ir_report.rst`` gives
+the activity of the new workload: the tile's flit data registers toggle 0.308 times a cycle in the
+throughput window (release 1.2: 0.228) and its hash inputs 0.895 (0.670).
 The top's figures rest on the sign-off's single load node a tile, which reads higher than the
 tile's spread load would.
 
@@ -143,10 +144,12 @@ tile's spread load would.
   ``signoff/pending``; no grid change was tried for this layout.
 - Hold pads after the detailed route, 244, miss release 1.2's target of at most 100, and hold at
   global route, +2.5 ps, misses 13 ps. The cause was not looked for.
-- ``check-scan-top`` timed out (30 minutes of simulation) beside the two sign-off runs and the
-  view sessions, and was started again; ``check-flat``, ``check-boundary``, ``check-levels``,
-  ``make ir-report``, ``make handoff`` and the ``--release`` runs had not ended on this build
-  when this record was written. ``check-ir``, ``check-reset-x``,
+- ``check-scan-top`` failed twice, each time when its simulation reached the check's bound of
+  30 minutes, first beside the two sign-off runs and the view sessions and then beside the flat
+  timing and IR sessions. It was not run on an idle machine, so it stands failed on this build.
+- ``check-flat``, ``check-boundary``, ``check-levels``, ``make handoff`` and the ``--release``
+  runs had not ended on this build when this record was written. ``make ir-report`` passed
+  (``runs/ir_report.rst``, built at cc2cc6b, whose inputs equal the build's), as did ``check-ir``, ``check-reset-x``,
   ``check-scan-tile``, ``check-slvt``, ``check-floorplan-top``, ``check-express`` and ``make
   bench`` passed.
 - The run on the RTL before the mend, which the locked bench fails, was not repeated.

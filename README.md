@@ -129,6 +129,7 @@ sign-off's figures on that build unless marked as the flow's.
 | Hold cells after the detailed route, at most 100 | 40 | 244 | no |
 | Top's own routed cells (flow) | 26,568 | 26,782 | reported |
 | SLVT share, 28% | 22.30% | 22.28% of 196,398 cells | yes |
+| Own checks | all but `check-boundary` | `check-ir`, `check-slvt`, `check-floorplan-top`, `check-express`, `check-reset-x`, `check-scan-tile` and `make bench` pass; `check-scan-top` failed twice at its 30-minute bound under load; `check-flat`, `check-boundary` and `check-levels` not ended | no |
 
 ### Release 1.2 targets
 
