@@ -248,8 +248,8 @@ Address    Name                 Access Reset Content
 
 A write to a mask, to ``AGE_LIMIT`` or to ``CONTROL`` with ``LOAD`` set while ``BUSY`` is 1 gets
 SLVERR and changes nothing. ``BUSY`` is also 1 while the engine resends its copy after a core
-reset (section 10.1), so such a write gets SLVERR then too. A read taken at edge 6 to edge 22 of
-``rst_n`` returns ``BUSY`` 1. While ``rst_n`` is low and before edge 6 ``BUSY`` is 1 only while a
+reset (section 10.1), so such a write gets SLVERR then too. A read taken at edge 4 to edge 20 of
+``rst_n`` returns ``BUSY`` 1. While ``rst_n`` is low and before edge 4 ``BUSY`` is 1 only while a
 requested load is unfinished, and writes are judged by it.
 
 An error bit is set within 24 ``clk`` cycles of its event. The event of a link end's drop is the
