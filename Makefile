@@ -79,9 +79,9 @@ $(STRAP_CASE_BINARY): $(TB_RTL) $(TB_CELLS) $(STRAP_CHECK) $(STRAP_CASE)
 # ----------------------------------------------------------------------------
 CI_OUT := build/ci
 
-# The five parts are independent, so CI runs them side by side.
+# The parts are independent, so CI runs them side by side.
 .PHONY: ci ci-top-function ci-tile-function ci-tile ci-top
-ci: ci-top-function ci-tile-function ci-tile ci-top check-view-tables
+ci: ci-top-function ci-tile-function ci-tile ci-top check-view-tables check-bump-feeds check-bump-feeds-case
 
 ci-top-function:
 	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function

@@ -117,12 +117,14 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_KEYS)/synth
 	touch $@
 
 # The netlist meets the tile's abstract here, so synthesis runs without it.
-# The bump feed points that sign-off reads are committed. A floorplan that
+# The bump feed points that sign-off reads are committed, written by
+# scripts/bump_feeds.py from the floorplan's bump list. A floorplan that
 # moves them stops here until the copy is brought up to date.
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan
 	$(TOP_ORFS) do-1_synth do-floorplan
-	diff $(TOP_REPORTS)/bump_sources.toml signoff/top_bumps.toml \
-	  || { rm -f $@; echo "bump sources differ from signoff/top_bumps.toml"; exit 1; }
+	python3 scripts/bump_feeds.py $(TOP_REPORTS)/bump_sources.toml > $(TOP_REPORTS)/bump_feeds.toml
+	diff $(TOP_REPORTS)/bump_feeds.toml signoff/top_bumps.toml \
+	  || { rm -f $@; echo "bump feed points differ from signoff/top_bumps.toml"; exit 1; }
 	touch $@
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_KEYS)/place

@@ -14,7 +14,8 @@ CHECK_NEWEST     = $(if $(call CHECK_FOUND,$(1)),$(firstword $(shell ls -t $(cal
 
 .PHONY: check-own check-reset-x check-scan check-scan-tile check-scan-top check-slvt \
         check-levels check-levels-tile check-levels-top check-ir check-flat check-flat-case \
-        check-floorplan-top check-express check-lef check-lef-case
+        check-floorplan-top check-express check-lef check-lef-case check-bump-feeds \
+        check-bump-feeds-case
 
 # bench runs every bench run with the strap checker of verif/, which the
 # sign-off's own bench runs cannot carry.
@@ -202,6 +203,26 @@ check-lef-case:
 	grep -q '^tile miss: M6: OBS covers 5 band gaps that must stay open, .*: express band gaps$$' $(CHECK_LEF_CASE)/tile.log
 	grep -q '^tile covered: M6 band gap (' $(CHECK_LEF_CASE)/tile.log
 	grep -q '^tile miss: M2: .* um2 of the die is not blocked$$' $(CHECK_LEF_CASE)/tile.log
+
+# ----------------------------------------------------------------------------
+# Bump feed points of the top
+# ----------------------------------------------------------------------------
+# The committed feed points must be what scripts/bump_feeds.py writes from
+# the bump list of the top's floorplan. top.mk compares them with each new
+# floorplan; this compares them with the bump list kept in tests/cases, so
+# that CI holds the committed copy without a floorplan.
+CHECK_BUMP_LIST ?= tests/cases/top_bump_list.toml
+
+check-bump-feeds:
+	python3 scripts/bump_feeds.py $(CHECK_BUMP_LIST) | diff -q - signoff/top_bumps.toml
+	@echo "BUMP FEEDS PASS: signoff/top_bumps.toml is written from $(CHECK_BUMP_LIST)"
+
+# The bad input moves one VSS point, and the comparison must fail on it.
+check-bump-feeds-case:
+	if $(MAKE) --no-print-directory check-bump-feeds CHECK_BUMP_LIST=tests/cases/top_bump_list_moved.toml; then \
+	  echo "BUMP FEEDS CASE FAIL: the moved bump list passed"; exit 1; \
+	fi
+	@echo "BUMP FEEDS CASE PASS: the moved bump list fails"
 
 # ----------------------------------------------------------------------------
 # Power-virus IR report and hand-off views

@@ -125,8 +125,9 @@ reason = "the register block answers OKAY or SLVERR only, so bit 0 of each respo
 # ----------------------------------------------------------------------------
 # The bench's workload. The whole run judges the throughput phase, in which
 # every tile moves four flits a cycle, and a run with -D window=transit
-# judges the transit phase. Each tile copy adds its own run's power, and the
-# bumps feed the grid at the M9 straps under them (signoff/top_bumps.toml).
+# judges the transit phase. Each tile copy adds its own run's power, and each
+# bump feeds the M9 straps of its rail along the 16 um of its pad
+# (signoff/top_bumps.toml).
 [power]
 mode     = "func"
 workload = "+test=workload"
