@@ -118,9 +118,10 @@ routed database of the release run (section 7).
        there.
    * - bumps
      - VDD and VSS bumps of 16 um on one 50 um grid, alternating along rows and columns, in two
-       rows at y = 11.45 and 61.45 um, 22 columns, 44 bumps. The chip's bump map must place the
+       rows at y = 11.45 and 61.45 um, 23 columns, 46 bumps. The chip's bump map must place the
        block so that its bump sites fall on that grid. Each bump feeds the M9 straps of its rail
-       under it; the feed points are in the sign-off configuration's bump list.
+       under it along the 16 um of its pad; the feed points are in the sign-off configuration's
+       bump list.
    * - IR drop
      - 3% per rail at 1.25 times power-virus power, from the bumps to the cells, tile and top
        summed. The drop in the package and outside the bumps is the chip's. The report per rail

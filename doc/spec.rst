@@ -753,10 +753,11 @@ own chains are beside the west end, inputs on the north edge and outputs on the 
 ----------
 
 The VDD and VSS bumps sit on one 50 um grid, with VDD and VSS alternating along each row and each
-column. Each bump is 16 um across and feeds the M9 straps of its rail under it, two straps a bump.
-The grid over the 1,149.77 by 72.9 um die is this. The flow writes the feed points from the
-floorplan, and the sign-off configuration reads the committed copy, which the flow compares with
-each new floorplan.
+column. Each bump is 16 um across and feeds the M9 straps of its rail under it, two or three
+straps a bump, along the 16 um of its pad. The grid over the 1,149.77 by 72.9 um die is this. The
+flow writes the bump list from the floorplan and from it the feed points, one every 2 um along
+each strap under a pad, and the sign-off configuration reads the committed copy of the feed
+points, which the flow compares with each new floorplan.
 
 =============================================== ===========================
 Item                                            Value

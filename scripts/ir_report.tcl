@@ -573,9 +573,9 @@ lappend lines ""
 lappend lines [heading "2 Power and drop" =]
 lappend lines ""
 lappend lines "Each rail is solved statically by sign-off with the kit's resistances, at the window's mean"
-lappend lines "power. The tile is fed over its M6 supply pins, the top at the bumps' points on its M9 straps"
-lappend lines "(\`\`signoff/top_bumps.toml\`\`). Power is the level's whole power, the same for both rails, and at"
-lappend lines "the top it holds each tile's own power. The limits are the levels' shares of the"
+lappend lines "power. The tile is fed over its M6 supply pins, the top along each bump's 16 um pad on the M9"
+lappend lines "straps under it (\`\`signoff/top_bumps.toml\`\`). Power is the level's whole power, the same for"
+lappend lines "both rails, and at the top it holds each tile's own power. The limits are the levels' shares of the"
 lappend lines "specification's 3% at 1.25 times power."
 lappend lines ""
 set rows {{Level Window Rail {Power (mW)} {Worst (mV)} {Worst (%)} Limit {Worst place} {Mean (mV)}}}
