@@ -107,7 +107,9 @@ release run at 102072e, whose sign-off failed only on one clock pin's slew at TT
 that record); ``release 1.2`` is that run at c2dbb0a (section 5), with the top's stages to the
 detailed route built at 8f3671c and its global route's overflow; the top's hold there is
 +7.860 ps. ``reset mend`` is the layout of the load engine's reset mend on the alternating
-power virus (``runs/reset_mend.rst``); its top failed ``ir`` alone in both windows.
+power virus (``runs/reset_mend.rst``); its top failed ``ir`` alone in both windows with one feed
+point a strap under each bump, and passed in both on feed points along each bump's pad (section 6
+of that record), with the same setup and hold.
 Overflow is the global router's count of overflowing
 edges. The top's first two placements used a
 stand-in abstract of the tile, so their figures are

@@ -3,8 +3,9 @@ Layout of the reset mend
 
 This layout carries the load engine's mend for the overlap of the two resets, the locked
 testbench whose workload alternates its data, and the shift mode's port bound of 375 ps. Both
-levels were built from an empty build folder and signed off in both power windows on the new
-workload.
+levels were built from an empty build folder and judged by sign-off in both power windows on the
+new workload. The top first failed ``ir`` alone, with each bump fed at one point a strap, and
+passed in both windows once the feed points covered each bump's pad (section 6).
 
 1 Changes
 ---------
@@ -104,13 +105,13 @@ top power, throughput / transit       179.91 /          218.85 / 248.30 mW
 SLVT share, both levels               22.30%            22.28% of 196,398 cells
 ===================================== ================= ========================================
 
-Both top runs ended at 06:39 with SIGNOFF FAIL on ``ir`` alone, 28 groups passed each::
+Both top runs ended at 06:39 with SIGNOFF FAIL on ``ir`` alone, 28 groups passed each, with the
+bumps fed at one point a strap (section 6 gives the runs on the pad's feed points)::
 
     SIGNOFF FAIL top-throughput (not signed off): 28 passed; failed: ir
     SIGNOFF FAIL top-transit (not signed off): 28 passed; failed: ir
 
-The
-``core_reset`` runs of the bench and of the netlist simulation passed, so the locked pending rows
+The ``core_reset`` runs of the bench and of the netlist simulation passed, so the locked pending rows
 for them are not needed.
 
 4 Power and IR drop on the alternating workload
@@ -130,8 +131,9 @@ VDD  transit    1.886% (13.2 mV)   ``g_tile[5].u_tile``           1.6%
 VSS  transit    1.799% (12.6 mV)   ``u_express_east_middle``      1.6%
 ==== ========== ================== ============================== =========
 
-Tile and top added, worse window of each, and scaled by 1.25 give 2.908% on VDD and 2.805% on
-VSS against the requirement's 3% (``make check-ir``: IR SUM PASS). ``runs/ir_report.rst`` gives
+The table gives the top's figures with one feed point a strap under each bump. Tile and top
+added, worse window of each, and scaled by 1.25 gave 2.908% on VDD and 2.805% on VSS against the
+requirement's 3% (``make check-ir``: IR SUM PASS). ``runs/ir_report.rst`` gives
 the activity of the new workload: the tile's flit data registers toggle 0.308 times a cycle in the
 throughput window (release 1.2: 0.228) and its hash inputs 0.895 (0.670).
 The top's figures rest on the sign-off's single load node a tile, which reads higher than the
@@ -140,16 +142,109 @@ tile's spread load would.
 5 Misses and what was not run
 -----------------------------
 
-- The top fails sign-off's ``ir`` in both windows against its share of 1.6%. The rows stand in
-  ``signoff/pending``; no grid change was tried for this layout.
 - Hold pads after the detailed route, 244, miss release 1.2's target of at most 100, and hold at
-  global route, +2.5 ps, misses 13 ps. The cause was not looked for.
-- ``check-scan-top`` failed twice, each time when its simulation reached the check's bound of
-  30 minutes, first beside the two sign-off runs and the view sessions and then beside the flat
-  timing and IR sessions. It was not run on an idle machine, so it stands failed on this build.
-- ``check-flat``, ``check-boundary``, ``check-levels``, ``make handoff`` and the ``--release``
-  runs had not ended on this build when this record was written. ``make ir-report`` passed
-  (``runs/ir_report.rst``, built at cc2cc6b, whose inputs equal the build's), as did ``check-ir``, ``check-reset-x``,
-  ``check-scan-tile``, ``check-slvt``, ``check-floorplan-top``, ``check-express`` and ``make
-  bench`` passed.
+  global route, +2.5 ps, misses 13 ps. Section 7 gives the cause.
+- ``make check-boundary`` fails on one class of 30. Hold at SS from the top's registers into the
+  tiles reads 7.04 ps more slack on the tile's views than flat, against a bound of 2 ps, with
+  124.9 ps of slack flat (release 1.2: 2.62 ps on the same class). On the worst path,
+  ``u_load_engine/cfg_hold`` into tile 0's ``cfg_in_hold``, the top's data path reads 99.7 ps flat
+  and 108.6 ps on the view. The row stands in ``signoff/pending``. That the view's pin load is the
+  cause is read from the path, not measured.
+- ``check-scan-top`` failed twice at its bound of 30 minutes with the machine loaded, and passed
+  on the third run (36 chains, 7,200 bits compared) beside the flat timing check and two sign-off
+  runs.
+- ``check-flat`` (both modes, both corners), ``check-levels``, ``check-ir``, ``check-reset-x``,
+  ``check-scan-tile``, ``check-slvt``, ``check-floorplan-top``, ``check-express`` and ``make bench``
+  passed on this build. ``check-flat`` and ``check-boundary`` read the first top runs' export,
+  which the later runs write again from the same database.
+- ``make handoff`` and the ``--release`` runs were not run on this layout.
 - The run on the RTL before the mend, which the locked bench fails, was not repeated.
+
+6 Feed points of the bumps
+--------------------------
+
+Sign-off feeds the top's nets at the points of ``signoff/top_bumps.toml``, each as a 2 um square.
+The first runs had one point a strap at each bump's centre row, so a bump's current entered each of
+its two or three M9 straps through one 2 um square. The bump is 16 um across and touches every
+strap under it along the whole pad, so that square was a constriction that the bump does not
+have. ``scripts/bump_feeds.py`` now writes one point every 2 um along each strap under a pad, eight
+a strap, from the floorplan's bump list (commit 47e066c). The grid, the layout and the powers are
+unchanged.
+
+Before the change, OpenROAD's drop analysis was run on sign-off's export of the routed top in the
+transit window, with sign-off's instance powers, its layer resistances and 24.36 mW a tile, once
+with each set of points. With the centre points it gave sign-off's figures again.
+
+==== ================================== ==============
+Rail Centre points (sign-off's figure)  Pad's points
+==== ================================== ==============
+VDD  1.89% (1.886%)                     1.38%
+VSS  1.80% (1.799%)                     1.49%
+==== ================================== ==============
+
+Sign-off was then run on the pad's points at 47e066c in both windows. It read the drop within the
+share and failed only because the two pending rows no longer had anything under them. With the
+rows removed (d3efcfb), both windows ended at 09:06 with SIGNOFF PASS::
+
+    SIGNOFF PASS top-throughput: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS top-transit: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The table compares the top's drop at 1 x on the two sets of points.
+
+==== ========== ================= ==============================================
+Rail Window     One point a strap Pad's points (worst place)
+==== ========== ================= ==============================================
+VDD  throughput 1.810%            1.357% (``g_tile[5].u_tile``)
+VSS  throughput 1.594%            1.302% (``g_tile[0].u_tile``)
+VDD  transit    1.886%            1.400% (``u_express_east_middle``)
+VSS  transit    1.799%            1.495% (``u_express_east_middle``)
+==== ========== ================= ==============================================
+
+Every other figure of the top equals that of the first runs (setup +12.889 ps at SS, hold
++7.943 ps at FF, clock skew 64.4 ps, 218.85 and 248.30 mW). Tile and top added and scaled by 1.25
+give 2.300% on VDD and 2.425% on VSS (``make ir-report`` at d3efcfb, IR SUM PASS). The transit
+window's VSS keeps 0.105% of margin to the share. The top's figures still rest on one load node a
+tile, and the feed takes each bump to touch the straps over its whole pad, as the floorplan
+draws it.
+
+7 Cause of the hold pads
+------------------------
+
+The ECO stage put 244 delay cells in front of 249 endpoints, and 203 of them are ports into the
+tiles: ``inj_flit`` (160), ``cpl_tag`` (21), ``inj_valid`` (11), ``cpl_valid`` (7) and
+``scan_in`` (4), most on tiles 1 to 3. The other 46 are scan hops in the end units, the west link
+end's skid buffer and output registers, and error registers into ``aclk``. The global route's 148
+pads went in front of 436 endpoints, 394 of them data registers of the two link ends' skid
+buffers. No pad lies on the load engine's new reset registers.
+
+``make hold-causes`` was run at FF on the global route's database and on the routed database with
+the flow's extraction before the ECO stage (``5_4_eco_before.spef``), and at SS on the latter. The
+worst port path into a tile splits as below (ps).
+
+=========================== ========================= ========================
+Part                        Global route (estimate)   Routed, before the ECO
+=========================== ========================= ========================
+Path                        ``inj_valid[1]``, tile 0  ``inj_valid[5]``, tile 2
+Launch clock (top mean)     373.3                     310.3
+Capture clock (tile pin)    -248.8                    -198.0
+Derate less CRPR            -42.6                     -35.4
+Library hold (tile view)    -83.8                     -84.1
+Uncertainty                 -8.0                      -8.0
+Data path                   16.7                      14.6
+Slack                       +6.8                      -0.6
+=========================== ========================= ========================
+
+The port budgets count from the mean clock arrival of the top's own registers. From the global
+route to the routed database that mean came 63.0 ps earlier at FF and the tile clock pins only 49
+to 53 ps earlier, so the tiles' lead over the mean fell from +9.8 to +15.7 ps to -2.4 to +3.5 ps.
+The global route allows 5 ps for that drift, so these ports were left unpadded there and ended
+just under the ECO stage's port margin of 9.2 ps (139 of them at FF in the one-corner session).
+Against release 1.2 the tile pins stand where they stood (earliest insertion 187.4 ps at FF, 185.8
+in release 1.2), while the top's mean at SS is 489.3 ps against 497.9 to 509.5 ps. That release
+1.2's mean stood later is read from its record, since its database no longer exists. The tile's
+views are not the cause: their checksums equal those of release 1.2's manifest.
+
+A next layout can set the tiles' lead for the routed top at 7 to 10 ps at FF, which setup at SS
+allows (30 to 37 ps of room on these ports), or let the global route allow about 12 ps of drift on
+the port paths. Neither was tried. The session with both corners loaded, as the ECO stage times,
+was not run, and the global route was not timed at SS.

@@ -34,13 +34,13 @@ windows and for the top in the throughput and the transit window (28 passed each
 at SS, hold +7.86 ps at FF). `signoff run --release` passed for each level and window on that build, `make handoff` passed its view check in all 138 rows and its LEF check at both levels, and `make ir-report` passed. Release 1.2 is declared at the commit that adds this sentence; its design and flow inputs equal those of c2dbb0a. Two targets of the release are missed and listed (the target table below): hold at FF is +7.860 ps, 0.002 ps under release 1.1's +7.862 ps, and one class of `make check-boundary` (hold at SS from the top's registers into the tiles, 143 ps of slack) reads 0.62 ps over its bound, so `make check-own` does not pass whole.
 
 The current layout, built after release 1.2 on the mended load engine and the locked testbench
-whose power virus alternates its data, is not signed off: the tile passes sign-off in both power
-windows, and the top fails `ir` alone in both (28 passed each), with 1.886% of drop on VDD
-and 1.799% on VSS at 1 x in the transit window against its share of 1.6%, since each tile now
-draws 24.36 mW against 20.07 mW. Tile and top added and scaled to 1.25 x stay within the
-requirement's 3% per rail (2.908% on VDD and 2.805% on VSS, `make check-ir`). Top setup is +12.9 ps
-at SS and hold +7.94 ps at FF. The two rows stand in `signoff/pending` (see "Layout of the reset mend"
-below and `runs/reset_mend.rst`).
+whose power virus alternates its data, gives SIGNOFF PASS at both levels in both power windows
+(top: 29 passed each, at d3efcfb). Each tile now draws 24.36 mW against 20.07 mW. The top's drop
+at 1 x is at most 1.400% on VDD and 1.495% on VSS against its share of 1.6%, with the bumps fed
+along their pads, and tile and top added at 1.25 x give 2.300% and 2.425% against 3% (`make
+ir-report`). Top setup is +12.9 ps at SS and hold +7.94 ps at FF. Hold pads after the detailed
+route (244) and one class of `make check-boundary` miss their targets (see "Layout of the reset
+mend" below and `runs/reset_mend.rst`).
 
 Release 1.0 is commit 77f73d9, signed off at both levels by the `signoff` command
 (`runs/release_1_0.rst`). The flat timing check, made since then to judge port paths too, fails on
@@ -110,26 +110,28 @@ The current layout carries the load engine's mend for the overlap of the two res
 the masks is refreshed when both resets overlap at the ports), the locked testbench whose
 power-virus workload alternates its data, and the shift mode's port bound of 375 ps. Both levels
 were built on those inputs from an empty build folder (`runs/reset_mend.rst`); the table gives
-sign-off's figures on that build unless marked as the flow's.
+sign-off's figures on that build unless marked as the flow's. The top's first runs failed `ir`
+alone with one feed point a strap under each bump; the figures below are those of the runs on
+feed points along each bump's 16 um pad, the same layout (section 6 of the record).
 
 | Target | Release 1.2 (c2dbb0a) | This layout | Met? |
 |---|---|---|---|
 | SIGNOFF PASS, tile, both windows | pass | pass (27 passed with `--record`; 28 in the transit window) | yes |
-| SIGNOFF PASS, top, both windows | pass | SIGNOFF FAIL in both windows on `ir` alone (28 passed each, with `--record`); the two rows stand in `signoff/pending` | no |
+| SIGNOFF PASS, top, both windows | pass | pass (29 passed each, with `--record`, at d3efcfb) | yes |
 | Tile setup at SS / hold at FF | +4.6 / +11.5 ps | +4.6 / +11.5 ps | yes |
 | Top setup at SS / hold at FF | +12.4 / +7.86 ps | +12.9 / +7.94 ps, both windows | yes |
 | Top clock skew | 102.0 ps | 64.4 ps | reported |
 | Top power, throughput / transit | 179.91 / 200.18 mW | 218.85 / 248.30 mW | reported |
 | Power of the tile, throughput / transit | 20.07 / 20.10 mW | 24.34 / 24.36 mW | reported |
-| Top static IR at 1 x, share 1.6% (VDD / VSS) | 1.541% / 1.405% (transit) | 1.810% / 1.594% (throughput), 1.886% / 1.799% (transit) | no |
+| Top static IR at 1 x, share 1.6% (VDD / VSS) | 1.541% / 1.405% (transit) | 1.357% / 1.302% (throughput), 1.400% / 1.495% (transit), bumps fed along their pads | yes |
 | Tile static IR at 1 x, share 0.8% | 0.454% | 0.445% | yes |
-| Static IR per rail at 1.25 x, summed, 3% | 2.493% / 2.292% | 2.908% / 2.805% (estimate: the top's drop rests on one load node a tile; `make check-ir`) | yes |
+| Static IR per rail at 1.25 x, summed, 3% | 2.493% / 2.292% | 2.300% / 2.425% (estimate: the top's drop rests on one load node a tile; `make ir-report` at d3efcfb) | yes |
 | Overflowing edges at global route (flow) | 0 | 0 | yes |
 | Hold at global route, 13 ps (flow) | +8.0 ps | +2.5 ps | no |
 | Hold cells after the detailed route, at most 100 | 40 | 244 | no |
 | Top's own routed cells (flow) | 26,568 | 26,782 | reported |
 | SLVT share, 28% | 22.30% | 22.28% of 196,398 cells | yes |
-| Own checks | all but `check-boundary` | `check-ir`, `check-slvt`, `check-floorplan-top`, `check-express`, `check-reset-x`, `check-scan-tile` and `make bench` pass; `check-scan-top` failed twice at its 30-minute bound under load; `check-flat`, `check-boundary` and `check-levels` not ended | no |
+| Own checks | all but `check-boundary` | all but `check-boundary` (hold at SS into the tiles 7.04 ps over flat, bound 2 ps; listed in `signoff/pending`); `check-scan-top` passed on its third run after two time-outs under load | no |
 
 ### Release 1.2 targets
 
@@ -276,15 +278,20 @@ These were found by runs or by reading, and stay open:
 - The top's power grid puts a pair of M7 straps on each tile's centre line, because the sign-off's
   drop analysis draws a tile's whole current at the middle of each of its M6 supply pins. The
   tile draws it along those pins, so the top's figure at the tiles reads high.
-- The power virus with alternating data raised the tile's power by 21% (20.07 to 24.36 mW), and
-  the top's drop at 1 x to 1.886% on VDD and 1.799% on VSS in the transit window, over its share
-  of 1.6%. The top's worst points are the load node at tile 5's centre and the express channel's
-  middle stage. The grid was not changed for this layout; the power grid study
-  (`runs/top/power_grid.rst`) found little left in wider straps, and the bumps are the chip's.
+- The power virus with alternating data raised the tile's power by 21% (20.07 to 24.36 mW). The
+  top meets its share of 1.6% only with each bump fed along its 16 um pad (1.495% on VSS in the
+  transit window, 0.105% of margin); fed at one point a strap at the pad's centre, as before, it
+  read 1.886% on VDD and 1.799% on VSS. The feed takes the bump to touch its straps over the whole
+  pad. The grid was not changed for this layout.
 - The reset mend's layout put in 244 hold pads after the detailed route (release 1.2: 40), and its
   global route ended at +2.5 ps of hold (release 1.2: +8.0 ps) with 17 endpoints under their
-  margin. The only design change is two registers in the load engine; why the pads rose was not
-  looked for.
+  margin. 203 of the pads sit on ports into the tiles. From the global route to the detailed route
+  the top's mean clock arrival, from which the port budgets count, came 10 to 14 ps further forward
+  at FF than the tile clock pins, and the global route allows 5 ps for that drift
+  (`runs/reset_mend.rst`, section 7). No fix was tried.
+- `make check-boundary` on the reset mend's build reads hold at SS from the top's registers into
+  the tiles 7.04 ps better on the tile's views than flat (bound 2 ps; release 1.2: 2.62 ps), with
+  124.9 ps of slack, on `u_load_engine/cfg_hold` into tile 0.
 - One mutant of the top survives the bench, in the load engine's step counter. With it the
   counter rests at 18 instead of 0 between loads, and nothing reads the counter while no load
   runs, so no output changes. The mutant check cannot prove this on the whole top in its time.
@@ -357,7 +364,7 @@ KLayout. `make model` also needs rumur (Debian package `rumur`).
 | Command | What it does |
 |---|---|
 | `.ci/run` | installs what CI needs and runs the test command, `make -j4 --output-sync=target ci` |
-| `make ci` | function checks with coverage and mutants at both levels, the tile through placement with its floorplan check, and the early sign-off of both levels |
+| `make ci` | function checks with coverage and mutants at both levels, the tile through placement with its floorplan check, the early sign-off of both levels, the view tables' case and the bump feed points |
 | `make bench` | every bench run on the RTL with Verilator |
 | `make model` | the ordering protocol models (outside CI) |
 | `make tile-place`, `make top-place` | each level through placement |
@@ -368,6 +375,7 @@ KLayout. `make model` also needs rumur (Debian package `rumur`).
 | `make check-own` | the project's own checks (reset X, scan shift, SLVT, level figures, summed IR, flat timing, the tile boundary, the placed top's floorplan and scan hops, the express spans, and every bench run with the strap checker) |
 | `make ir-report`, `make handoff` | from finished builds of commit `BUILD_COMMIT`: the power-virus IR report `runs/ir_report.rst`, and every hand-off view of both levels in `build/handoff`, held to the routed levels by `check-views` and `check-lef`, with its manifest |
 | `make check-views`, `make check-lef`, `make check-boundary` | the Liberty views at each port class, the LEFs, and flat timing against the top's sign-off on the tile views at each class across the tile boundary, each against the routed levels; `check-views-case`, `check-lef-case` and `check-boundary-case` run each on its bad input in `tests/cases/` |
+| `make check-bump-feeds` | the committed bump feed points (`signoff/top_bumps.toml`) against what `scripts/bump_feeds.py` writes from the top's bump list in `tests/cases/`; `check-bump-feeds-case` runs it on a list with one point moved |
 | `make check-strap-case` | the `quadrant_id` strap checker on a case that changes the strap with `rst_n` high |
 
 `build/` is made by the flow and is not part of the repository.
