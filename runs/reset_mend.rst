@@ -157,7 +157,10 @@ tile's spread load would.
   ``check-scan-tile``, ``check-slvt``, ``check-floorplan-top``, ``check-express`` and ``make bench``
   passed on this build. ``check-flat`` and ``check-boundary`` read the first top runs' export,
   which the later runs write again from the same database.
-- ``make handoff`` and the ``--release`` runs were not run on this layout.
+- ``make handoff BUILD_COMMIT=d3efcfb`` passed on this build: ``check-views`` held all 138 rows
+  within the bound, ``check-lef`` passed at both levels, and the manifest lists 18 views. The
+  manifest stays in the build folder, and ``runs/handoff_manifest.txt`` remains release 1.2's.
+  The ``--release`` runs were not run on this layout.
 - The run on the RTL before the mend, which the locked bench fails, was not repeated.
 
 6 Feed points of the bumps

@@ -131,7 +131,7 @@ feed points along each bump's 16 um pad, the same layout (section 6 of the recor
 | Hold cells after the detailed route, at most 100 | 40 | 244 | no |
 | Top's own routed cells (flow) | 26,568 | 26,782 | reported |
 | SLVT share, 28% | 22.30% | 22.28% of 196,398 cells | yes |
-| Own checks | all but `check-boundary` | all but `check-boundary` (hold at SS into the tiles 7.04 ps over flat, bound 2 ps; listed in `signoff/pending`); `check-scan-top` passed on its third run after two time-outs under load | no |
+| Own checks | all but `check-boundary` | all but `check-boundary` (hold at SS into the tiles 7.04 ps over flat, bound 2 ps; listed in `signoff/pending`); `check-scan-top` passed on its third run after two time-outs under load; `make handoff` passed (138 of 138 view rows, LEFs of both levels) | no |
 
 ### Release 1.2 targets
 
