@@ -75,6 +75,60 @@ $(STRAP_CASE_BINARY): $(TB_RTL) $(TB_CELLS) $(STRAP_CHECK) $(STRAP_CASE)
 	  { tail -40 $(STRAP_CASE_OUT)/build.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Age limit bench
+# ----------------------------------------------------------------------------
+# A second bench of xbar_top that arbitrates at the highest age limit, where
+# tb/ has no run. It joins make bench here, with the tile bench's run at that
+# limit, and the sign-off runs both as extra benches.
+AGE_BENCH        := verif/xbar_age_tb.sv
+AGE_BENCH_OUT    := $(TB_BUILD)/age
+AGE_BENCH_BINARY := $(AGE_BENCH_OUT)/obj_dir/Vxbar_age_tb
+AGE_CASE         := tests/cases/arbiter_old_after_grant.patch
+AGE_CASE_OUT     := $(CHECK_OUT)/age-case
+AGE_RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/top.json'))['files']))")
+
+TILE_RUNS += arbiter,age=15
+
+.PHONY: age-bench check-age-bench-case
+bench: age-bench
+
+age-bench: $(AGE_BENCH_BINARY)
+	$(AGE_BENCH_BINARY) +period_ns=$(TB_PERIOD) > $(AGE_BENCH_OUT)/run.log 2>&1 || true
+	@last=$$(grep -v '^- ' $(AGE_BENCH_OUT)/run.log | tail -n 1); \
+	cycles=$$(sed -n 's/^FIGURE cycles //p' $(AGE_BENCH_OUT)/run.log); \
+	printf 'age limit 15     %-12s %8s cycles\n' "$$last" "$$cycles"; \
+	if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(AGE_BENCH_OUT)/run.log; then \
+	  grep -m 3 'BENCH FAIL\|%Error' $(AGE_BENCH_OUT)/run.log; exit 1; \
+	fi
+
+$(AGE_BENCH_BINARY): $(TB_RTL) $(TB_CELLS) $(AGE_BENCH)
+	mkdir -p $(AGE_BENCH_OUT)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_THREADS) \
+	  --top-module xbar_age_tb -Mdir $(AGE_BENCH_OUT)/obj_dir \
+	  $(TB_CELLS) $(TB_RTL) $(AGE_BENCH) > $(AGE_BENCH_OUT)/build.log 2>&1 || \
+	  { tail -40 $(AGE_BENCH_OUT)/build.log; exit 1; }
+
+# The bench must stop on an arbiter whose just-granted input counts as old
+# at the age limit of 15.
+check-age-bench-case:
+	rm -rf $(AGE_CASE_OUT)
+	mkdir -p $(AGE_CASE_OUT)
+	cp -r rtl $(AGE_CASE_OUT)/rtl
+	patch -s -d $(AGE_CASE_OUT) -p1 < $(AGE_CASE)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_THREADS) \
+	  --top-module xbar_age_tb -Mdir $(AGE_CASE_OUT)/obj_dir \
+	  $(TB_CELLS) $(addprefix $(AGE_CASE_OUT)/,$(AGE_RTL_FILES)) $(AGE_BENCH) > $(AGE_CASE_OUT)/build.log 2>&1 || \
+	  { tail -40 $(AGE_CASE_OUT)/build.log; exit 1; }
+	$(AGE_CASE_OUT)/obj_dir/Vxbar_age_tb +period_ns=$(TB_PERIOD) > $(AGE_CASE_OUT)/run.log 2>&1 || true
+	grep -m 1 'BENCH FAIL' $(AGE_CASE_OUT)/run.log || true
+	@if grep -q 'BENCH FAIL .*granted twice in a row' $(AGE_CASE_OUT)/run.log && \
+	   ! grep -q '^BENCH PASS' $(AGE_CASE_OUT)/run.log; then \
+	  echo "AGE CASE PASS"; \
+	else \
+	  echo "AGE CASE FAIL: the bench did not stop on $(AGE_CASE)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 CI_OUT := build/ci

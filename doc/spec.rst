@@ -1160,8 +1160,15 @@ run covers.
 
 The tile also has a bench of its own, run as an extra bench of the tile's sign-off. It drives
 flits that route back on the west and east inputs, stray completions and cycle-exact arbitration
-with several age limits on every output, since the tile's drop of a routed-back flit cannot be
-reached from the top's ports.
+at the age limits 3, 6, 11 and 15 on every output, since the tile's drop of a routed-back flit
+cannot be reached from the top's ports.
+
+A second bench of the top, run as an extra bench of the top's sign-off, arbitrates at the age
+limit of 15. With masks that send each line to the tile in its bits 2:0, both core ports of every
+tile send 24 flits to their own tile's slice port and then 24 to its filter port. While two inputs
+share an output no wait counter passes 1, so no input is old and the grants must alternate
+between the two core ports. The bench also checks each flit's source, destination and order and
+the home credits.
 
 13.3 Project checks
 -------------------

@@ -40,6 +40,11 @@ Target                Script                            Holds
                                                         on the views, each worst path split into its parts
 ``bench``             ``verif/xbar_strap_check.sv``     every bench run passes with the checker of the
                                                         ``quadrant_id`` strap rule bound in
+``age-bench``         ``verif/xbar_age_tb.sv``          at the age limit of 15 the grants of every
+                                                        tile's slice and filter ports alternate between
+                                                        its two core ports; run by ``make bench``, and
+                                                        ``check-age-bench-case`` must see it stop on
+                                                        ``tests/cases/arbiter_old_after_grant.patch``
 ``check-own``         all of the above
 ``check-views``       ``scripts/view_check.tcl``,       each port class of each level timed through its SS
                       ``scripts/view_check.py``         and FF view and on the routed level, at 5 and

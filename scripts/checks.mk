@@ -20,7 +20,7 @@ CHECK_NEWEST     = $(if $(call CHECK_FOUND,$(1)),$(firstword $(shell ls -t $(cal
 # bench runs every bench run with the strap checker of verif/, which the
 # sign-off's own bench runs cannot carry.
 check-own: check-reset-x check-scan check-slvt check-levels check-ir check-flat check-floorplan-top \
-           check-express check-boundary bench
+           check-express check-boundary bench check-age-bench-case
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation of the RTL

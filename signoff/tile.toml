@@ -121,7 +121,8 @@ files    = ["rtl/xbar_pkg.sv",
              "rtl/xbar_tile.sv",
              "rtl/xbar_reset_pipe.sv",
              "tb/xbar_tile_tb.sv"]
-plusargs = ["+test=errors", "+test=arbiter +age=3", "+test=arbiter +age=6", "+test=arbiter +age=11"]
+plusargs = ["+test=errors", "+test=arbiter +age=3", "+test=arbiter +age=6", "+test=arbiter +age=11",
+            "+test=arbiter +age=15"]
 
 # ----------------------------------------------------------------------------
 # Power

@@ -121,6 +121,33 @@ names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the register block answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
 # ----------------------------------------------------------------------------
+# Age limit bench
+# ----------------------------------------------------------------------------
+# Both core ports of every tile send to their own tile's slice and filter
+# ports at an age limit of 15, where the grants must alternate.
+[[extra_bench]]
+top      = "xbar_age_tb"
+files    = ["rtl/xbar_pkg.sv",
+             "rtl/xbar_clock_gate.sv",
+             "rtl/xbar_input_buffer.sv",
+             "rtl/xbar_hash.sv",
+             "rtl/xbar_order_table.sv",
+             "rtl/xbar_inject.sv",
+             "rtl/xbar_arbiter.sv",
+             "rtl/xbar_switch.sv",
+             "rtl/xbar_mask_chain.sv",
+             "rtl/xbar_tile.sv",
+             "rtl/xbar_reset_pipe.sv",
+             "rtl/xbar_fifo.sv",
+             "rtl/xbar_axi_regs.sv",
+             "rtl/xbar_load_engine.sv",
+             "rtl/xbar_link_end.sv",
+             "rtl/xbar_express_path.sv",
+             "rtl/xbar_top.sv",
+             "verif/xbar_age_tb.sv"]
+plusargs = ["+test=age_limit"]
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The bench's workload. The whole run judges the throughput phase, in which

@@ -351,6 +351,17 @@ These were found by runs or by reading, and stay open:
   every `aclk` edge instead.
 - The branch of `rtl/xbar_fifo.sv` that pops before credits start cannot be reached by a partner
   that keeps the credit rule, and stays uncovered at the top.
+- The bench in `tb/` has no run at the age limit of 15, so an arbiter whose just-granted input
+  counts as old at that limit passes every run of it. The age limit bench
+  (`verif/xbar_age_tb.sv`) and the tile bench's run at that limit catch it, but the sign-off
+  counts extra benches only outside a release, so at a release the mutant check of the top
+  rests on `tb/` alone and such a mutant would survive there.
+- In `rtl/xbar_arbiter.sv` the old flag that an input takes in the cycle after its grant is set
+  only at an age limit of 0, and there it changes no grant: every other requesting input is old
+  then, and the pointer has just moved past the granted input, so that input ranks last either
+  way. This follows from the arbitration rule (interface specification, section 7) and was not
+  proved by a tool. A change that holds the flag at 0 passed the tile bench's arbitration runs at
+  age limits 0, 1, 3 and 15, as the reasoning says it must.
 - Tile 0's east output and tile 7's west output have no trace that is sensitive to the
   arbiters' age counters, and about 166 of 360 modelled counter faults at the east and west
   outputs between tiles give the same grants.
@@ -365,18 +376,19 @@ KLayout. `make model` also needs rumur (Debian package `rumur`).
 |---|---|
 | `.ci/run` | installs what CI needs and runs the test command, `make -j4 --output-sync=target ci` |
 | `make ci` | function checks with coverage and mutants at both levels, the tile through placement with its floorplan check, the early sign-off of both levels, the view tables' case and the bump feed points |
-| `make bench` | every bench run on the RTL with Verilator |
+| `make bench` | every bench run on the RTL with Verilator, the age limit bench of `verif/` and the tile bench's run at the age limit of 15 included |
 | `make model` | the ordering protocol models (outside CI) |
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile-abstract`, `make top-views` | each level to GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make tile-signoff`, `make top-signoff` | the whole sign-off run of a level |
 | `make -j2 signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each in the throughput and in the transit power window, and the project's own checks; a level that fails does not stop the rest, and the target fails at the end |
 | `make top-eco` | the top's post-route stage: extraction, hold pads and a new detailed route, between `top-route` and `top-final` |
-| `make check-own` | the project's own checks (reset X, scan shift, SLVT, level figures, summed IR, flat timing, the tile boundary, the placed top's floorplan and scan hops, the express spans, and every bench run with the strap checker) |
+| `make check-own` | the project's own checks (reset X, scan shift, SLVT, level figures, summed IR, flat timing, the tile boundary, the placed top's floorplan and scan hops, the express spans, every bench run with the strap checker, and the age limit bench's case) |
 | `make ir-report`, `make handoff` | from finished builds of commit `BUILD_COMMIT`: the power-virus IR report `runs/ir_report.rst`, and every hand-off view of both levels in `build/handoff`, held to the routed levels by `check-views` and `check-lef`, with its manifest |
 | `make check-views`, `make check-lef`, `make check-boundary` | the Liberty views at each port class, the LEFs, and flat timing against the top's sign-off on the tile views at each class across the tile boundary, each against the routed levels; `check-views-case`, `check-lef-case` and `check-boundary-case` run each on its bad input in `tests/cases/` |
 | `make check-bump-feeds` | the committed bump feed points (`signoff/top_bumps.toml`) against what `scripts/bump_feeds.py` writes from the top's bump list in `tests/cases/`; `check-bump-feeds-case` runs it on a list with one point moved |
 | `make check-strap-case` | the `quadrant_id` strap checker on a case that changes the strap with `rst_n` high |
+| `make check-age-bench-case` | the age limit bench on an arbiter whose just-granted input counts as old at the age limit of 15 (`tests/cases/arbiter_old_after_grant.patch`) |
 
 `build/` is made by the flow and is not part of the repository.
 
@@ -386,7 +398,7 @@ KLayout. `make model` also needs rumur (Debian package `rumur`).
 |---|---|
 | `rtl/` | SystemVerilog of the tile and the top |
 | `tb/` | self-checking testbench and its vectors |
-| `verif/` | checker bound into the design in the project's bench runs |
+| `verif/` | checker bound into the design in the project's bench runs, and a second bench of the top for the highest age limit |
 | `model/` | Python reference model and Murphi ordering models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configurations and Tcl hooks by level |
