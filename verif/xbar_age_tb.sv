@@ -182,7 +182,8 @@ module xbar_age_tb;
         if (flit[19:14] !== {QUADRANT, 3'(tile), h >= TILES}) fail($sformatf("home %0d received a flit for %h", h, flit[19:14]));
         if (flit[127:124] !== 4'(source) || int'(flit[123:116]) != received[source]) fail($sformatf("home %0d received a flit out of order", h));
 
-        // round robin at the home's output
+        // At the age limit of 15 no wait counter passes 1 while the two core
+        // ports alternate, so neither is old and round robin alone decides.
         if (grants[h] > 0 && source == last_source[h] && received[partner] < FLITS) begin
           fail($sformatf("home %0d: core port %0d granted twice in a row at age limit %0d while core port %0d had flits left",
                          h, source, AGE_LIMIT, partner));
