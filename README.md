@@ -361,7 +361,7 @@ These were found by runs or by reading, and stay open:
   then, and the pointer has just moved past the granted input, so that input ranks last either
   way. This follows from the arbitration rule (interface specification, section 7) and was not
   proved by a tool. A change that holds the flag at 0 passed the tile bench's arbitration runs at
-  age limits 0, 1, 3 and 15, as the reasoning says it must.
+  age limits 0, 1, 3 and 15 on the RTL of 085a6cf, as the reasoning says it must.
 - Tile 0's east output and tile 7's west output have no trace that is sensitive to the
   arbiters' age counters, and about 166 of 360 modelled counter faults at the east and west
   outputs between tiles give the same grants.
